@@ -2,6 +2,34 @@ source flow/settings.tcl
 read_timed_stage place
 run_hook cts
 
+# A clock cell placed by hand, with its output on a new clock net.
+proc clock_cell {master name x y input} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    set pin [$inst findITerm X]
+    if {$pin eq "NULL"} {
+        set pin [$inst findITerm Y]
+    }
+    $pin connect $output
+    return $output
+}
+
+# Late arrival of the clock's rising source edge at a pin in one scene, whichever edge it has there; with edge set,
+# the edge instead.
+proc pin_arrival {scene pin {what late}} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
+    if {[regexp {\(\S+ \^\) ([rf]) (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> edge early late]} {
+        return [set $what]
+    }
+    error "cts: no arrival at $pin"
+}
+
 # CLOCK TREES
 # One build serves both modes. The clock muxes keep the drive that the RTL gave them.
 set_placement_padding -masters $padded_cells -left 1 -right 1
@@ -15,9 +43,121 @@ set core_mux [$block findInst u_core_clk_mux.u_mux]
 lassign [[$block findBTerm core_clk] getFirstPinLocation] found core_x
 lassign [[$block findBTerm scan_clk] getFirstPinLocation] found scan_x
 $core_mux setLocation [expr {($core_x + $scan_x) / 2}] [expr {[[$block getCoreArea] yMin] + 2720}]
+
+# MACRO CLOCK PINS
+# The nine macros' clock pins lie at the core's far edges, up to 3.4 mm from the root. Left in the tree, they set the
+# latency that the tree builder balances every register to, about 0.4 ns more than the registers alone need. They
+# are taken off before the tree is built and each gets its own line of inverters from the finished tree's root cell.
+set macro_clock_pins {}
+foreach iterm [[[$core_mux findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_clock_pins $iterm
+    }
+}
+foreach iterm $macro_clock_pins {
+    $iterm disconnect
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins held out of the core tree"
+
 detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none -no_gate_clones
+estimate_parasitics -placement
+set register_mean [mean [sink_latencies func_slow core_clk core 7]]
+set macro_target [expr {$register_mean + $macro_line_late}]
+puts [format "cts: the core registers' mean arrival is %.3f ns, the macro clock pins' aim %.3f ns" $register_mean $macro_target]
+
+# The lines hang on one inverter beside the tree's root cell, on the root cell's output, so that the mux, which
+# is slow to drive any load, sees none of them and the tree's first net one small load. Each line starts with a small
+# inverter there and runs evenly to its pin in inverters of macro_line_pitch or less, as many as give the pin the
+# clock's own polarity.
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set tree_root ""
+foreach iterm [[[$core_mux findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set tree_root [$iterm getInst]
+    }
+}
+if {$tree_root eq "" || [llength [[[$core_mux findITerm X] getNet] getITerms]] != 2} {
+    error "cts: the core mux drives more than the tree's root cell"
+}
+set root_output [$tree_root findITerm Y]
+set root_parity 1
+if {$root_output eq "NULL"} {
+    set root_output [$tree_root findITerm X]
+    set root_parity 0
+}
+lassign [$tree_root getLocation] mux_x mux_y
+set mux_x [expr {$mux_x / double($dbu)}]
+set mux_y [expr {$mux_y / double($dbu)}]
+set macro_cells {}
+set macro_root [clock_cell $macro_line_cell macro_clock_root [expr {$mux_x + 8.0}] $mux_y [$root_output getNet]]
+lappend macro_cells macro_clock_root
+set macro_lines {}
+set index 0
+foreach iterm $macro_clock_pins {
+    lassign [$iterm getAvgXY] found px py
+    set px [expr {$px / double($dbu)}]
+    set py [expr {$py / double($dbu)}]
+    set distance [expr {abs($mux_x - $px) + abs($mux_y - $py)}]
+    set stages [expr {1 + int(ceil($distance / $macro_line_pitch))}]
+    if {($stages + $root_parity) % 2 == 0} {
+        incr stages
+    }
+    set net $macro_root
+    set cells {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set f [expr {$stage == 0 ? 0.0 : double($stage) / ($stages - 1)}]
+        set master [expr {$stage == 0 ? $macro_line_first : $macro_line_cell}]
+        set name macro_clock_${index}_$stage
+        set net [clock_cell $master $name [expr {$mux_x + 8.0 + ($px - $mux_x) * $f}] [expr {$mux_y + 2.72 * ($index % 8 + 1) + ($py - $mux_y) * $f}] $net]
+        lappend cells $name
+    }
+    $iterm connect $net
+    lappend macro_lines [list $iterm $cells]
+    lappend macro_cells {*}$cells
+    puts [format "cts: %s/%s is %.0f um from the root, %d inverters" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $distance $stages]
+    incr index
+}
+detailed_placement
+
+# Delay cells go ahead of each line's last inverter, beside its pin, until the pin's arrival is within
+# feed_tolerance of the target or the gap is smaller than the smallest cell.
+for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    foreach line $macro_lines {
+        lassign $line iterm cells
+        set gap [expr {$macro_target - [pin_arrival func_slow [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]}]
+        set master ""
+        foreach {cell delay} $macro_delay_cells {
+            if {$delay <= $gap + $feed_tolerance / 2} {
+                set master $cell
+                break
+            }
+        }
+        if {$gap < $feed_tolerance || $master eq ""} continue
+        set last [$block findInst [lindex $cells end]]
+        set input [$last findITerm A]
+        set net [$input getNet]
+        lassign [$last getLocation] x y
+        $input disconnect
+        set name [lindex $cells end]_delay_$round
+        $input connect [clock_cell $master $name [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}] $net]
+        lappend macro_cells $name
+        incr added
+    }
+    puts "cts: round $round, $added macro clock lines delayed"
+    if {!$added} break
+}
+detailed_placement
+foreach line $macro_lines {
+    set pin [[[lindex $line 0] getInst] getName]/[[[lindex $line 0] getMTerm] getName]
+    if {[pin_arrival func_slow $pin edge] ne "r"} {
+        error "cts: $pin sees the clock inverted"
+    }
+}
 
 # SCAN CLOCK FEEDS
 # The tree builder balances scan_clk at the four mux inputs through one shared chain, which puts about 0.3 ns on
@@ -196,8 +336,8 @@ puts "cts: $port_buffers ports buffered again"
 
 # The repairs see scan_clk as data in the functional scenes, so the feeds are kept from them.
 set_dont_touch $clock_muxes
-set_dont_touch [get_cells $feed_names]
-set_dont_touch [get_nets [concat scan_clk [lmap name $feed_names { string cat $name _out }]]]
+set_dont_touch [get_cells [concat $feed_names $macro_cells]]
+set_dont_touch [get_nets [concat scan_clk [lmap name [concat $feed_names $macro_cells] { string cat $name _out }]]]
 
 # PORT BUDGETS
 # Port delays count from the mean clock arrival at the registers, which exists only once the tree is built.

@@ -113,7 +113,12 @@ set corner_rules [dict create \
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set cts_max_skew 0.3
 set cts_max_slew 0.25               ;# fewer, longer stages than the libraries' pace, for the core tree's reach
-set core_latency_aim 3.0            ;# mean on placement estimates, which extraction raises by about 0.15 ns
+set core_latency_aim 2.65           ;# mean on placement estimates, which sign-off extraction raises by about 0.5 ns
+set macro_line_cell sky130_fd_sc_hd__clkinv_16
+set macro_line_first sky130_fd_sc_hd__clkinv_8
+set macro_line_pitch 800.0          ;# longest run of one inverter on a macro clock line
+set macro_line_late 0.0             ;# macro clock pins' aim against the core registers' mean arrival at the tree
+set macro_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 1.2 sky130_fd_sc_hd__clkdlybuf4s25_1 0.9 sky130_fd_sc_hd__clkdlybuf4s18_1 0.77 sky130_fd_sc_hd__clkbuf_2 0.42}   ;# into a line's last inverter
 set feed_buffer sky130_fd_sc_hd__clkbuf_16
 set feed_pitch 800.0
 set feed_tolerance 0.06
