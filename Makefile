@@ -140,10 +140,12 @@ layout-picture: finish
 # Every stage is redone whose inputs changed, so from a clean checkout this builds the whole layout first.
 # The own checks run on the finished layout with the sign-off command's extracted parasitics, whatever its verdict;
 # the target fails if either failed.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT = build/signoff/$(TOP)
+SIGNOFF_ARGS ?=
 signoff: gds views feeds
 	rm -f $(BUILD)/signoff.failed
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || touch $(BUILD)/signoff.failed
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k checks CHECK_STAGE=finish SCAN_STAGE=views SCAN_NETLIST=$(BUILD)/views/$(TOP).v \
 	    CHECK_SPEF_ss_100C_1v60=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	    CHECK_SPEF_ff_n40C_1v95=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef || touch $(BUILD)/signoff.failed
