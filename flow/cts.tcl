@@ -31,8 +31,10 @@ proc pin_arrival {scene pin {what late}} {
 }
 
 # CLOCK TREES
-# One build serves both modes. The clock muxes keep the drive that the RTL gave them.
+# One build serves both modes. The clock muxes keep their size through the repairs; the core mux, which heads the
+# longest tree, is made the larger size of the same function first, 0.08 ns faster into the tree's root.
 set_placement_padding -masters $padded_cells -left 1 -right 1
+[[ord::get_db_block] findInst u_core_clk_mux.u_mux] swapMaster [[ord::get_db] findMaster $core_mux_cell]
 set clock_muxes [get_cells {u_core_clk_mux.u_mux u_l1_clk_mux.u_mux u_l5_clk_mux.u_mux u_host_clk_mux.u_mux}]
 set_dont_touch $clock_muxes
 
@@ -229,7 +231,7 @@ lassign [$scan_port getFirstPinLocation] found port_x port_y
 set root_x [expr {$port_x / double($dbu)}]
 set root_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 2.0}]
 set root [feed_cell $feed_buffer scan_feed_root $root_x $root_y $scan_net]
-[dict get $mux_pins core] connect [feed_cell $feed_buffer scan_feed_core $root_x $root_y $scan_net]
+[dict get $mux_pins core] connect [feed_cell $core_feed_buffer scan_feed_core $root_x $root_y $scan_net]
 
 # Each line runs up from the root, then along the band to its mux, with a buffer every feed_pitch.
 set line_end {}
