@@ -63,7 +63,7 @@ puts "cts: [llength $macro_clock_pins] macro clock pins held out of the core tre
 
 detailed_placement
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none -no_gate_clones
+clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none -no_gate_clones -buf_list $cts_cells
 estimate_parasitics -placement
 set register_mean [mean [sink_latencies func_slow core_clk core 7]]
 set macro_target [expr {$register_mean + $macro_line_late}]
@@ -348,7 +348,7 @@ read_modes {slow fast}
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
@@ -364,7 +364,7 @@ foreach {mode sdc} $mode_sdc {
 }
 set_mode func_slow
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 read_modes {slow fast}
 
 # No timing check sees these trees, so later setup repairs would size them down again: they are kept as built.

@@ -11,9 +11,24 @@ report_scenes $build/eco/before.txt "extracted parasitics, before the ECO"
 # Setup, hold and slew misses left on the extracted wires are repaired in one incremental round, and only the nets
 # that it touched are routed again.
 global_route -start_incremental
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+
+# TEST CONTROL TREES
+# scan_en and scan_mode are held by case analysis in both modes, so the repairs above see no slew on their trees,
+# which were built on placement estimates. Their case analysis is lifted while they are repaired on the extracted
+# wires, with buffers only, since their cells are kept, and the constraints are then read again.
+foreach {mode sdc} $mode_sdc {
+    foreach role {slow fast} {
+        set_mode ${mode}_$role
+        unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+}
+set_mode func_slow
+repair_design -case_ports -slew_margin $slew_margin
+read_modes {slow fast}
+
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 global_route -end_incremental

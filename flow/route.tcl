@@ -21,7 +21,7 @@ if {[regexp {exceed the adjusted capacity by (\d+) tracks} $routed -> overflow] 
 estimate_parasitics -global_routing
 report_scenes $build/route/global.txt "global route parasitics, before repair"
 global_route -start_incremental
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -112,7 +112,10 @@ set corner_rules [dict create \
 # conb_1 and and2_0 break npc.2 beside some cells (o21ai_0, and3_1, buf_1), so each keeps a site free on either side.
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set cts_max_skew 0.3
-set cts_max_slew 0.25               ;# fewer, longer stages than the libraries' pace, for the core tree's reach
+set cts_max_slew 0.20               ;# at 0.25 ss a register read 161 ps at typical (run 13, limit 150); 0.20 was no slower on estimates (run 12)
+# The sizes 1 and 2 that the tree builder picks to balance branches are slow into routed wire: without them the core
+# tree's latest arrival on extracted wires fell by 0.04 ns and its skew from 0.44 to 0.32 ns (run 12).
+set cts_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
 set core_latency_aim 2.65           ;# mean on placement estimates, which sign-off extraction raises by about 0.5 ns
 set macro_line_cell sky130_fd_sc_hd__clkinv_16
 set macro_line_first sky130_fd_sc_hd__clkinv_8
@@ -127,6 +130,7 @@ set feed_tolerance 0.06
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.78 sky130_fd_sc_hd__clkdlybuf4s25_1 0.44 sky130_fd_sc_hd__clkdlybuf4s18_1 0.32 sky130_fd_sc_hd__clkbuf_2 0.15}
 set port_buffer sky130_fd_sc_hd__buf_4
 set setup_margin 0.05
+set slew_margin 15                  ;# percent: sign-off's parasitics read one SRAM address pin 5% over the 0.75 ns limit (run 13)
 set hold_margin 0.1
 
 # ROUTING
