@@ -30,6 +30,20 @@ proc pin_arrival {scene pin {what late}} {
     error "cts: no arrival at $pin"
 }
 
+# The largest of a list of delay cells (name, delay) that fits a gap, to half a tolerance over; none if the gap is under
+# the tolerance or smaller than every cell.
+proc delay_cell_for {cells gap tolerance} {
+    if {$gap < $tolerance} {
+        return ""
+    }
+    foreach {cell delay} $cells {
+        if {$delay <= $gap + $tolerance / 2} {
+            return $cell
+        }
+    }
+    return ""
+}
+
 # CLOCK TREES
 # One build serves both modes. The clock muxes keep their size through the repairs; the core mux, which heads the
 # longest tree, is made the larger size of the same function first, 0.08 ns faster into the tree's root.
@@ -132,14 +146,8 @@ for {set round 0} {$round < 6} {incr round} {
     foreach line $macro_lines {
         lassign $line iterm cells
         set gap [expr {$macro_target - [pin_arrival func_slow [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]}]
-        set master ""
-        foreach {cell delay} $macro_delay_cells {
-            if {$delay <= $gap + $feed_tolerance / 2} {
-                set master $cell
-                break
-            }
-        }
-        if {$gap < $feed_tolerance || $master eq ""} continue
+        set master [delay_cell_for $macro_delay_cells $gap $feed_tolerance]
+        if {$master eq ""} continue
         set last [$block findInst [lindex $cells end]]
         set input [$last findITerm A]
         set net [$input getNet]
@@ -275,14 +283,8 @@ for {set round 0} {$round < 12} {incr round} {
     foreach domain {core l1 l5 host} {
         set gap [expr {$target - [dict get $arrival $domain]}]
         puts [format "cts: round %d, %s is %.3f ns ahead of the latest tree" $round $domain $gap]
-        set master ""
-        foreach {cell delay} $delay_cells {
-            if {$delay <= $gap + $feed_tolerance / 2} {
-                set master $cell
-                break
-            }
-        }
-        if {$gap < $feed_tolerance || $master eq ""} continue
+        set master [delay_cell_for $delay_cells $gap $feed_tolerance]
+        if {$master eq ""} continue
         lassign [dict get $line_end $domain] net mux_x mux_y count
         set pin [dict get $mux_pins $domain]
         $pin disconnect
@@ -303,14 +305,8 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set gap [expr {$core_latency_aim - [mean [sink_latencies func_slow core_clk core 25]]}]
     puts [format "cts: round %d, core_clk is %.3f ns short of its aim" $round $gap]
-    set master ""
-    foreach {cell delay} $delay_cells {
-        if {$delay <= $gap + $feed_tolerance / 2} {
-            set master $cell
-            break
-        }
-    }
-    if {$gap < $feed_tolerance || $master eq ""} break
+    set master [delay_cell_for $delay_cells $gap $feed_tolerance]
+    if {$master eq ""} break
     set net [$core_pin getNet]
     $core_pin disconnect
     $core_pin connect [feed_cell $master core_delay_$round [expr {$mux_x / double($dbu) - 5.0}] [expr {$mux_y / double($dbu)}] $net]
