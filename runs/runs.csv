@@ -11,3 +11,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 09_make_signoff,2026-12-20,e1dda50 + uncommitted engine edits,sign-off (full),0.886,0.000,0.117,0,7,672960,46232,make signoff BUILD=build/pd; sign-off figures; SIGNOFF FAIL: slew 1243 pins on scan_en tree; npc.2 7 (and2_0); record; 27 checks passed
 10_test_trees_kept,2026-12-20,e1dda50 + uncommitted engine edits,sign-off (slack electrical clocks antenna placement),0.635,0.000,0.159,0,,671500,46232,build r9; scan_en tree kept and and2_0 padded; all five checks passed; DRC not run; scan_clk 3.22-3.80 ns skew 0.59
 11_full_signoff_landed,2026-12-20,7dc9935,sign-off (full),0.635,0.000,0.159,0,0,671500,46223,make signoff from a clean clone; all checks passed but for stale pending rows and record; core_clk insertion 3.843 ns and scan_clk 3.965 ns over; Gray pointers within limits
+12_clock_tree_study,2026-12-20,02dc0a2 RTL; flow 5dd1ba4 to ff74ce8,clock trees (placement estimates and the flow's extraction),,,,,,,,core tree 3.676 to 3.056 ns and scan_clk 3.803 to 3.129 ns on the flow's extraction at ss; macro pins off the tree; mux2_8; no clock cells of sizes 1 and 2; scan_clk still over 3.0 ns
+13_macro_clock_lines,2026-12-20,17b0035,sign-off (full),1.159,0.000,0.109,0,0,689516,46223,make signoff --record from a clean clone; failed clocks (slew 161 ps at tt) and electrical (SRAM address slew 0.79 ns); core_clk 3.261 ns passes; scan_clk 3.328 ns over 3.0
+14_signoff_pass,2026-12-20,ff74ce8,sign-off (full),0.883,0.000,0.113,0,0,673595,46223,make signoff --record from a clean clone; SIGNOFF PASS (29 checks); own checks pass but scan_clk insertion 3.396 ns over 3.0 (core_clk 3.328 ns within 3.5)
