@@ -68,8 +68,9 @@ First review
        0.6 ns skew.
      - serious
      - Core and scan clocks enter mid-south, core tree about 2.8 ns, balancing delay on the scan feeds of the other
-       trees.
-     - insertion and skew script in both modes (not built yet; listed as open)
+       trees; the SRAM clock pins leave the core tree for lines of their own (run 12).
+     - own check clock-trees in both modes at ss and ff on sign-off parasitics; scan_clk's insertion still over its
+       limit (README)
    * - R10
      - Two radix-2 divisions take 96 cycles and push the 0.25 ms rotation to 3,124 cycles.
      - minor

@@ -429,6 +429,14 @@ clock buffers with delay cells at the mux end, added until each tree's mean arri
 tree's. A delay ahead of the core mux on core_clk brings the result-stream registers toward the neighbours' trees
 without lengthening scan_clk.
 
+The tree builder also balances every sink to the latest one, and the 18 SRAM clock pins lie at the core's edges, up to
+3.4 mm from the core mux against 2.7 mm for the farthest register. The flow therefore builds the core tree for the
+registers alone and drives each SRAM clock pin from the tree's root cell by its own line of inverters, at most 800 um
+a stage and as many as keep the clock's polarity, with delay cells ahead of the line's last inverter until the pin
+meets the registers' mean arrival (run 12). The registers' tree itself, nine levels below the mux, is what the tree
+builder reaches with any of its settings, and a balanced tree over the registers' 2.7 mm reach at ss, with the mux and
+the port buffer ahead of it, lands above the 2.8 ns planned here: the measured insertion delays are in the README.
+
 .. list-table::
    :header-rows: 1
 
@@ -436,7 +444,7 @@ without lengthening scan_clk.
      - Insertion delay (ns, at most)
      - Skew (ns, at most)
    * - core_clk
-     - 3.5 (about 2.8 planned)
+     - 3.5 (about 2.8 planned; see the README for the measured figure)
      - 0.6
    * - l1_clk, l5_clk, host_clk
      - 3.0
