@@ -107,3 +107,10 @@ max = 20000
 [[goal]]
 figure = "bench_rotation_qms_cycles"
 max = 3000
+
+# The outline frozen with the RTL: 46% starting utilization on a 3:2 rectangle gives a die of 3,096.72 by
+# 2,064.48 um (6,393,116 um2). The window allows one placement site or row of snapping, no other outline.
+[[goal]]
+figure = "die_area_um2"
+min = 6386000
+max = 6400000
