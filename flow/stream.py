@@ -1,4 +1,6 @@
 import os
+import sys
+
 import pya
 
 # INPUTS
@@ -30,7 +32,9 @@ for info in list(layout.layer_infos()):
 
 missing = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
 if missing:
-    raise SystemExit(f"stream: no layout for {len(missing)} cells, such as {missing[:5]}")
+    # KLayout ends a script with status 0 on SystemExit with a message, so the status is set here.
+    print(f"stream: no layout for {len(missing)} cells, such as {missing[:5]}")
+    sys.exit(1)
 
 layout.write(gds_out)
 print(f"stream: {top.name} with {layout.cells()} cells, {copied} pin shapes copied to datatype 20")
