@@ -198,6 +198,9 @@ clean:
 # insertion delay and skew, and the Gray pointers' spread and delay. Each has a test that feeds it a broken input.
 include tools/checks.mk
 
+# Hand-off, reports and pictures
+include $(sort $(wildcard mk/*.mk))
+
 .PHONY: checks checks-test scan-flush scan-flush-test reset-x reset-x-test clock-trees clock-trees-test gray gray-test
 CHECKS = $(BUILD)/checks
 CHECK_STAGE ?= cts
@@ -273,11 +276,15 @@ gray: $(CHECK_STAGE)
 	    $(call own_timing,scripts/gray_pointers.tcl,func,$(corner),$(CHECKS)/gray_$(corner).log) || status=1; \
 	    $(call show_timing,$(CHECKS)/gray_$(corner).log);) exit $$status
 
-# Limits of 0.1 ns, and a detour on one pointer bit, must both fail.
+# Limits of 0.1 ns, a detour on one pointer bit and a delay on one first stage's clock must all fail. The delayed
+# clock moves no data arrival, so it must fail the capture-referred spread alone.
 gray-test: $(CHECK_STAGE)
 	mkdir -p $(CHECKS)
 	! $(call own_timing,scripts/gray_pointers.tcl,func,ss_100C_1v60,$(CHECKS)/gray_tight.log,CHECK_LIMITS=tests/cases/gray_limits_tight.tcl)
 	grep -q '^FAIL L1 write pointer launch to capture .* over the limit of 0.10 ns' $(CHECKS)/gray_tight.log
 	! $(call own_timing,scripts/gray_pointers.tcl,func,ss_100C_1v60,$(CHECKS)/gray_detour.log,CHECK_EDIT=tests/cases/gray_detour.tcl)
 	grep -q '^FAIL L5 write pointer spread .* to u_l5_fifo.u_wr_gray_sync1.u_stage0/D) is over' $(CHECKS)/gray_detour.log
-	@echo "gray-test: the tight limits and the detour were caught"
+	! $(call own_timing,scripts/gray_pointers.tcl,func,ss_100C_1v60,$(CHECKS)/gray_capture.log,CHECK_EDIT=tests/cases/gray_capture_delay.tcl)
+	grep -q '^FAIL L1 write pointer capture-referred spread .* (u_l1_fifo.u_wr_gray_sync1.u_stage0/D to .*) is over' $(CHECKS)/gray_capture.log
+	test $$(grep -c '^FAIL' $(CHECKS)/gray_capture.log) -eq 1
+	@echo "gray-test: the tight limits, the detour and the delayed capture clock were caught"

@@ -14,6 +14,7 @@ if {[info exists ::env(CHECK_LIMITS)] && $::env(CHECK_LIMITS) ne ""} {
 # The SRAMs have a typical view only, and the constraints derate them by the role of the corner.
 switch $corner {
     ss_100C_1v60 { set ::env(SIGNOFF_ROLE) slow }
+    tt_025C_1v80 { set ::env(SIGNOFF_ROLE) typical }
     ff_n40C_1v95 { set ::env(SIGNOFF_ROLE) fast }
     default { error "no views for corner $corner" }
 }
