@@ -102,7 +102,9 @@
       "+test=rst_host",
       "+test=host_context",
       "+test=r6_r7_gaps",
-      "+test=r8_secondary"
+      "+test=r8_secondary",
+      "+test=lane_ppm +seed=21 +ppm=-100,-100,+100,+100,r,r",
+      "+test=lane_ppm +seed=22 +ppm=-100,+100,+100,-100,r,r"
     ]
   },
   "spec": "doc/plan.rst",

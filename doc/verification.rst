@@ -70,10 +70,73 @@ the rotation can then stall; that is contention, not a switch.
      - First chips 0 to 7 on every signal, a positioned channel that is not updated before the next pass, and a second
        snapshot an hour later, whose elapsed interval exercises every Booth digit of the multiplier.
      - R8, S4
+   * - lane_ppm (two runs)
+     - Three 0.25 ms snapshots, each under its own pair of lane clock offsets, with the lane words counted at every
+       capture (see below).
+     - none
 
-The nine runs take about 28 s together in the sign-off command's Verilator build. The L1 data changes at 12 ns after
-the rising edge in one cycle of eight and at 32.5 ns in another, so a lane that sampled on the wrong edge would take
-the wrong samples.
+The eleven runs take about 40 s of simulation together in the sign-off command's Verilator build, of which the two
+lane_ppm runs take about 10 s. The L1 data changes at 12 ns after the rising edge in one cycle of eight and at 32.5 ns
+in another, so a lane that sampled on the wrong edge would take the wrong samples.
+
+Lane clock offsets
+------------------
+
+Each lane clock comes from its front end's own oscillator, so it can run up to 100 ppm off nominal at any phase to
+core_clk. The lane_ppm scenario programs four L1 and four L5 channels and captures three 0.25 ms snapshots at epochs
+3,000 to 3,002, with inter-band offsets of 400, 2,047 and 25 L5 samples. Before each arm the bench takes the next pair
+of ``+ppm`` (L1 then L5, in ppm) for the lane periods, where ``r`` draws a value from the seed. A new period starts at
+a rising edge, so the clock phase runs on, and the phases of both lanes are drawn from the seed before the clocks
+start. The model allows for 100 ppm of drift when it orders host accesses against marker words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 6 12 24
+
+   * - Run
+     - L1 ppm
+     - L5 ppm
+     - Seed
+     - Snapshots
+     - Compared
+   * - ``+test=lane_ppm +seed=21 +ppm=-100,-100,+100,+100,r,r``
+     - -100, +100, drawn (+14.4)
+     - -100, +100, drawn (+34.7)
+     - 21
+     - three of 0.25 ms
+     - every record word and the EPOCH, ERRORS, STATUS, CH_VALID and CH_POSITIONED reads with the model, lane words
+       at each capture
+   * - ``+test=lane_ppm +seed=22 +ppm=-100,+100,+100,-100,r,r``
+     - -100, +100, drawn (-7.3)
+     - +100, -100, drawn (+40.6)
+     - 22
+     - three of 0.25 ms
+     - as above
+   * - ``+test=qms +seed=5``
+     - drawn (-31.2)
+     - drawn (-20.4)
+     - 5
+     - one of 0.25 ms
+     - the same with the model, no lane word count
+
+The bench cannot see inside the FIFOs, so it counts the lane words at the capture. A lane's capture is done once the
+core has read the last word of its window. The model gives the lane sample that ends that word, and the bench notes the
+edge of l1_clk or l5_clk that samples it. From a word and a half before that edge the bench reads STATUS back to back,
+one read about every 0.31 us, until both lanes are done. A lane whose capture is done by that edge has had a word read
+twice (``word doubled``). If a read that starts more than half a word (16 lane periods, 0.98 us on L1 and 0.39 us on L5)
+after that edge still finds the capture open, the core is waiting for a word that was lost (``word lost``). A dropped or
+repeated word moves the end of the capture by a whole word, 1.96 us on L1 and 0.78 us on L5. The window opens on the
+marker word of the armed epoch, and the EPOCH reads and the records tie that word to the model, so the words that the
+core read in the window equal the words that the lane sent. In the passing runs the last read that found a window open
+started at most 0.09 us after its last sample.
+
+``make lane-ppm`` runs the lane_ppm entries of ``design.json`` in the simulator in four states. ``make lane-ppm-test``
+applies ``tests/cases/lane_fifo_drop_word.sed`` to a copy of ``lane_fifo.v``, so that each FIFO drops the 65th word
+after its reset without raising its lost flag. Word 64 lies inside the first window of both lanes. The target runs the
+first lane_ppm run on that copy and expects ``BENCH FAIL`` with both messages::
+
+    ERROR 360358.0 ns [lane_ppm_capture_0] L1 word lost: capture still open 1.947 us after its last word was sent, limit 0.977 us
+    ERROR 360358.0 ns [lane_ppm_capture_0] L5 word lost: capture still open 0.693 us after its last word was sent, limit 0.391 us
 
 Unit benches
 ------------
@@ -146,6 +209,10 @@ Known gaps
 
 - Lost-word errors (ERRORS bits 0 and 1) cannot be provoked from the pins at the specified lane rates; the FIFO unit bench
   covers them.
+- The lane word count judges the capture windows only. A word lost or doubled outside a window changes nothing at the
+  pins unless it carries a marker, which the EPOCH reads catch. The ``word doubled`` message has no failing test of
+  its own.
+- The lane_ppm runs change the lane periods in steps between captures, not while a window is open.
 - An L5 capture missed through the pairing alone is not run.
 - The top-level bench runs at the built TAPS of 6 only; the datapath bench covers 6, 8 and 12, and the engine bench 8.
 - r6_r7_gaps shows bit-exactness, not tracking quality (see :doc:`design_review`).

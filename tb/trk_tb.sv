@@ -27,6 +27,7 @@ module trk_tb;
   localparam logic [7:0] OP_ROTATION_MARK  = 8'h42;
   localparam logic [7:0] OP_ROTATION_FIGURE = 8'h43;
   localparam logic [7:0] OP_RES_QUIET      = 8'h44;
+  localparam logic [7:0] OP_CAPTURE_WATCH  = 8'h45;
   localparam logic [7:0] OP_NOTE           = 8'h46;
   localparam logic [7:0] OP_RECORDS_DONE   = 8'h47;
   localparam logic [7:0] OP_HEADER         = 8'h7F;
@@ -35,6 +36,7 @@ module trk_tb;
   localparam logic [9:0] ADDR_CTRL       = 10'h001;
   localparam logic [9:0] ADDR_CAP_EPOCH  = 10'h002;
   localparam logic [9:0] ADDR_CAP_CFG    = 10'h003;
+  localparam logic [9:0] ADDR_STATUS     = 10'h006;
   localparam logic [9:0] ADDR_ROT_CYCLES = 10'h00A;
   localparam logic [9:0] ADDR_CTX        = 10'h200;
 
@@ -45,6 +47,7 @@ module trk_tb;
   localparam int SEGMENTS = 8;
   localparam int SWITCH_LIMIT = 20;
   localparam int ERROR_LIMIT = 30;
+  localparam int PPM_VALUES = 16;
 
   // PORTS
   logic        core_clk = 1'b0;
@@ -127,6 +130,12 @@ module trk_tb;
   real         host_period = 20.8333;
   real         l1_phase = 3.0;
   real         l5_phase = 7.0;
+  real         l1_period_next = 0.0;           // taken at the next rising edge
+  real         l5_period_next = 0.0;
+  real         ppm_values [0:PPM_VALUES-1];    // from +ppm, L1 and L5 in turn
+  logic        ppm_drawn [0:PPM_VALUES-1];     // r in +ppm, drawn at random
+  int          ppm_count = 0;
+  int          ppm_changes = 0;
   real         time_limit_us = 4000.0;
   logic        preamble_done = 1'b0;
   logic        finished = 1'b0;
@@ -272,7 +281,8 @@ module trk_tb;
   // eight comes at 12 ns and one at 32.5 ns, so that a lane that samples on the
   // falling edge takes some samples twice and loses others. L5 data changes
   // 10 ns after the rise of l5_clk. An L1 reset is released 12 ns after a rise
-  // and an L5 reset with the data, both well ahead of the falling edge.
+  // and an L5 reset with the data, both well ahead of the falling edge. A new
+  // period from the script starts at a rising edge, so the phase runs on.
   task automatic drive_l1(input int index);
     l1_data = lane_sample(0, index);
     l1_epoch = (l1_marker >= 0 && index >= l1_marker && (index - l1_marker) % 16368 == 0);
@@ -281,13 +291,23 @@ module trk_tb;
 
   initial begin : l1_lane
     longint cycle;
+    longint origin_cycle;
+    real origin;
     int index;
     logic [2:0] timing;
     cycle = 0;
+    origin_cycle = 0;
     #(0.5);
+    origin = 1.0 + l1_phase;
     forever begin
-      #(1.0 + l1_phase + l1_period * real'(cycle) - $realtime);
+      #(origin + l1_period * real'(cycle - origin_cycle) - $realtime);
       l1_clk = 1'b1;
+      if (l1_period_next > 0.0) begin
+        origin = origin + l1_period * real'(cycle - origin_cycle);
+        origin_cycle = cycle;
+        l1_period = l1_period_next;
+        l1_period_next = 0.0;
+      end
       if (l1_count == lane_mark[0])
         lane_mark_time[0] = $realtime;
       index = l1_count + 1;
@@ -301,7 +321,7 @@ module trk_tb;
         if (index == lane_reset_first[0])
           l1_rst_n = 1'b1;
       end
-      #(1.0 + l1_phase + l1_period * (real'(cycle) + 0.5) - $realtime);
+      #(origin + l1_period * (real'(cycle - origin_cycle) + 0.5) - $realtime);
       l1_clk = 1'b0;
       if (timing == 1) begin
         #(2.0);
@@ -315,12 +335,22 @@ module trk_tb;
 
   initial begin : l5_lane
     longint cycle;
+    longint origin_cycle;
+    real origin;
     int index;
     cycle = 0;
+    origin_cycle = 0;
     #(0.5);
+    origin = 1.0 + l5_phase;
     forever begin
-      #(1.0 + l5_phase + l5_period * real'(cycle) - $realtime);
+      #(origin + l5_period * real'(cycle - origin_cycle) - $realtime);
       l5_clk = 1'b1;
+      if (l5_period_next > 0.0) begin
+        origin = origin + l5_period * real'(cycle - origin_cycle);
+        origin_cycle = cycle;
+        l5_period = l5_period_next;
+        l5_period_next = 0.0;
+      end
       if (l5_count == lane_mark[1])
         lane_mark_time[1] = $realtime;
       index = l5_count + 1;
@@ -332,7 +362,7 @@ module trk_tb;
       l5_count = index;
       if (index == lane_reset_first[1])
         l5_rst_n = 1'b1;
-      #(1.0 + l5_phase + l5_period * (real'(cycle) + 0.5) - $realtime);
+      #(origin + l5_period * (real'(cycle - origin_cycle) + 0.5) - $realtime);
       l5_clk = 1'b0;
       cycle = cycle + 1;
     end
@@ -531,6 +561,7 @@ module trk_tb;
   logic        access_now = 1'b0;              // start without waiting for an edge
   int          access_failures = 0;
   realtime     access_start;
+  realtime     access_acknowledged;
 
   // A request pending when the host or core reset is asserted is dropped by the
   // block, so the host lowers it. After a core reset the access is repeated at
@@ -563,6 +594,7 @@ module trk_tb;
           break;
         if (host_ack === 1'b1) begin
           completed = 1'b1;
+          access_acknowledged = $realtime;
           rdata = host_rdata;
           break;
         end
@@ -663,6 +695,164 @@ module trk_tb;
       fail($sformatf("rotation took %0d cycles, limit %0d", cycles, limit));
     if (bench_cycles < int'(cycles) || bench_cycles > int'(cycles) + 100)
       fail($sformatf("ROT_CYCLES %0d against %0d cycles from the last sample", cycles, bench_cycles));
+  endtask
+
+  // LANE PERIODS
+  task automatic read_ppm_list();
+    string text;
+    string item;
+    int k;
+    int start;
+    real value;
+    if (!$value$plusargs("ppm=%s", text))
+      return;
+    start = 0;
+    for (k = 0; k <= text.len(); k = k + 1) begin
+      if (k < text.len() && text[k] != ",")
+        continue;
+      item = text.substr(start, k - 1);
+      start = k + 1;
+      value = item == "r" ? 0.0 : ppm_value(item);
+      if (ppm_count == PPM_VALUES || value < -100.0 || value > 100.0) begin
+        fail($sformatf("+ppm=%s: entry '%s' is neither r nor a number from -100 to 100, or there are more than %0d",
+                       text, item, PPM_VALUES));
+        finish_run();
+        return;
+      end
+      ppm_values[ppm_count] = value;
+      ppm_drawn[ppm_count] = item == "r";
+      ppm_count = ppm_count + 1;
+    end
+    if (ppm_count % 2 != 0) begin
+      fail($sformatf("+ppm=%s gives an L1 value without its L5 value", text));
+      finish_run();
+      return;
+    end
+  endtask
+
+  // A number with an optional sign, digits and one point. Anything else gives 1000.
+  function automatic real ppm_value(input string item);
+    string digits;
+    real sign;
+    int k;
+    int points;
+    sign = 1.0;
+    digits = item;
+    if (item.len() > 0 && (item[0] == "-" || item[0] == "+")) begin
+      sign = item[0] == "-" ? -1.0 : 1.0;
+      digits = item.substr(1, item.len() - 1);
+    end
+    if (digits.len() == 0)
+      return 1000.0;
+    points = 0;
+    for (k = 0; k < digits.len(); k = k + 1) begin
+      if (digits[k] == ".")
+        points = points + 1;
+      else if (digits[k] < "0" || digits[k] > "9")
+        return 1000.0;
+    end
+    if (points > 1)
+      return 1000.0;
+    return sign * digits.atoreal();
+  endfunction
+
+  // Each change takes the next pair of +ppm, and draws an offset for r or when +ppm is absent. The phases are
+  // drawn once, before the clocks start.
+  task automatic change_lane_ppm();
+    real l1_ppm;
+    real l5_ppm;
+    if (ppm_count > 0 && 2 * ppm_changes >= ppm_count) begin
+      fail($sformatf("+ppm holds %0d values, and the script changes the lane periods more often", ppm_count));
+      return;
+    end
+    if (ppm_count > 0 && !ppm_drawn[2 * ppm_changes])
+      l1_ppm = ppm_values[2 * ppm_changes];
+    else
+      l1_ppm = random_between(2, -100.0, 100.0);
+    if (ppm_count > 0 && !ppm_drawn[2 * ppm_changes + 1])
+      l5_ppm = ppm_values[2 * ppm_changes + 1];
+    else
+      l5_ppm = random_between(3, -100.0, 100.0);
+    ppm_changes = ppm_changes + 1;
+
+    if (!preamble_done) begin
+      l1_period = 61.0948 * (1.0 + l1_ppm * 1e-6);
+      l5_period = 24.4379 * (1.0 + l5_ppm * 1e-6);
+      l1_phase = random_between(2, 0.0, l1_period);
+      l5_phase = random_between(3, 0.0, l5_period);
+      $display("lane periods %.6f ns and %.6f ns (%.1f and %.1f ppm), phases %.3f ns and %.3f ns", l1_period,
+               l5_period, (l1_period / 61.0948 - 1.0) * 1e6, (l5_period / 24.4379 - 1.0) * 1e6, l1_phase, l5_phase);
+    end
+    else begin
+      l1_period_next = 61.0948 * (1.0 + l1_ppm * 1e-6);
+      l5_period_next = 24.4379 * (1.0 + l5_ppm * 1e-6);
+      $display("lane periods %.6f ns and %.6f ns (%.1f and %.1f ppm) from %t", l1_period_next, l5_period_next,
+               (l1_period_next / 61.0948 - 1.0) * 1e6, (l5_period_next / 24.4379 - 1.0) * 1e6, $realtime);
+    end
+  endtask
+
+  // LANE WORDS
+  // The FIFOs are out of reach, so the words are counted at the capture, which is done once the core has read the
+  // window's last word. Done before the lane sent that word means a word read twice, and still open half a word
+  // after it means a word lost. The records and the epoch count already pin the window's first word.
+  task automatic capture_watch();
+    string name [0:1];
+    realtime open_seen [0:1];                  // start of the last read that found the window open
+    realtime done_seen [0:1];                  // end of the first read that found it done
+    logic [1:0] finished_lanes;
+    logic [2:0] state;
+    logic [31:0] status;
+    realtime word_time;
+    realtime half_word;
+    int lane;
+    name[0] = "L1";
+    name[1] = "L5";
+    open_seen[0] = 0.0;
+    open_seen[1] = 0.0;
+    done_seen[0] = 0.0;
+    done_seen[1] = 0.0;
+
+    // from a word and a half before the earlier window's last word
+    while (l1_count < lane_mark[0] - 48 && l5_count < lane_mark[1] - 48)
+      @(posedge host_clk);
+
+    finished_lanes = 2'b00;
+    while (finished_lanes != 2'b11) begin
+      host_read(ADDR_STATUS, status);
+      for (lane = 0; lane < 2; lane = lane + 1) begin
+        if (finished_lanes[lane] || !last_completed)
+          continue;
+        state = lane == 0 ? status[2:0] : status[5:3];
+        if (state == 3'd1 || state == 3'd2)
+          open_seen[lane] = access_start;
+        else if (state == 3'd3) begin
+          done_seen[lane] = access_acknowledged;
+          finished_lanes[lane] = 1'b1;
+        end
+        else begin
+          fail($sformatf("%s capture in state %0d while its window should close", name[lane], state));
+          finished_lanes[lane] = 1'b1;
+        end
+        if (!finished_lanes[lane] && (lane == 0 ? l1_count : l5_count) > lane_mark[lane] + 320) begin
+          done_seen[lane] = $realtime;
+          finished_lanes[lane] = 1'b1;
+        end
+      end
+    end
+
+    for (lane = 0; lane < 2; lane = lane + 1) begin
+      word_time = lane_mark_time[lane];
+      half_word = 16.0 * (lane == 0 ? l1_period : l5_period);
+      if (word_time == 0.0 || done_seen[lane] <= word_time)
+        fail($sformatf("%s word doubled: capture done by %t, before its last word was sent", name[lane], done_seen[lane]));
+      else if (open_seen[lane] > word_time + half_word)
+        fail($sformatf("%s word lost: capture still open %.3f us after its last word was sent, limit %.3f us",
+                       name[lane], (open_seen[lane] - word_time) / 1000.0, half_word / 1000.0));
+      else
+        $display("%s capture done %.3f to %.3f us after its last word was sent, lost-word limit %.3f us", name[lane],
+                 (open_seen[lane] > word_time ? open_seen[lane] - word_time : 0.0) / 1000.0,
+                 (done_seen[lane] - word_time) / 1000.0, half_word / 1000.0);
+    end
   endtask
 
   // SCRIPT
@@ -778,14 +968,7 @@ module trk_tb;
           segment_count[a] = k + 1;
         end
 
-        OP_LANE_PPM: begin
-          l1_period = 61.0948 * (1.0 + random_between(2, -100.0, 100.0) * 1e-6);
-          l5_period = 24.4379 * (1.0 + random_between(3, -100.0, 100.0) * 1e-6);
-          l1_phase = random_between(2, 0.0, l1_period);
-          l5_phase = random_between(3, 0.0, l5_period);
-          $display("lane periods %.6f ns and %.6f ns (%.1f and %.1f ppm), phases %.3f ns and %.3f ns", l1_period,
-                   l5_period, (l1_period / 61.0948 - 1.0) * 1e6, (l5_period / 24.4379 - 1.0) * 1e6, l1_phase, l5_phase);
-        end
+        OP_LANE_PPM: change_lane_ppm();
 
         OP_TIME_LIMIT: time_limit_us = real'(b);
 
@@ -838,6 +1021,8 @@ module trk_tb;
 
         OP_ROTATION_FIGURE: rotation_figure(a, b);
 
+        OP_CAPTURE_WATCH: capture_watch();
+
         OP_RES_QUIET: begin
           if (a == 0)
             quiet_until = core_cycle + longint'(b);
@@ -859,6 +1044,8 @@ module trk_tb;
             fail($sformatf("record cut after word %0d", word_index));
           if (expected_next != expected_count)
             fail($sformatf("%0d of %0d expected record words arrived", expected_next, expected_count));
+          if (ppm_count > 0 && 2 * ppm_changes != ppm_count)
+            fail($sformatf("+ppm holds %0d values, and the script took only %0d", ppm_count, 2 * ppm_changes));
         end
 
         default: begin
@@ -905,6 +1092,7 @@ module trk_tb;
     lane_mark_time[0] = 0.0;
     lane_mark_time[1] = 0.0;
     $timeformat(-9, 1, " ns", 12);
+    read_ppm_list();
     $display("test %s seed %0d core period %.4f ns", test_name, seed, core_period);
 
     // VECTORS

@@ -22,8 +22,8 @@ OPCODES = {
     "read_any": 0x06, "data": 0x0F, "record_length": 0x10, "lane_marker": 0x11, "lane_segment": 0x12,
     "lane_ppm": 0x13, "time_limit": 0x14, "reset_release": 0x21, "reset_later": 0x23, "lane_reset": 0x24,
     "idle": 0x30, "wait_lane": 0x31, "wait_records": 0x32, "res_ready": 0x40, "records_sync": 0x41,
-    "rotation_mark": 0x42, "rotation_figure": 0x43, "res_quiet": 0x44, "note": 0x46, "records_done": 0x47,
-    "header": 0x7F,
+    "rotation_mark": 0x42, "rotation_figure": 0x43, "res_quiet": 0x44, "capture_watch": 0x45, "note": 0x46,
+    "records_done": 0x47, "header": 0x7F,
 }
 
 
@@ -634,6 +634,45 @@ def check_first_chips(top, chips, exclude):
             raise trk_model.ScenarioError("channel %d starts on chip %d, aimed at %d" % (channel, chip, chips[channel]))
 
 
+def run_lane_ppm(taps):
+    # Three captures, each under its own pair of lane periods, which the bench takes from +ppm or draws at random.
+    # A new pair takes effect at the next lane clock edges, between a rotation and the next arm.
+    top = Top("lane_ppm", taps, seed=1111, first_marker_us=60.0, ppm=True, time_limit_us=2800)
+    rng = sky_rng(1111)
+    epoch = 3000
+    l1 = [0, 1, 10, 11]
+    l5 = [16, 17, 20, 21]
+    channels = l1 + l5
+    constellation(top, rng, l1=l1, l5=l5)
+    top.release_all()
+    top.note("lane_ppm_setup")
+    top.write(host.EPOCH, epoch - 1)
+    top.write(host.LOOP_L1, LOOP_L1)
+    top.write(host.LOOP_L5, LOOP_L5)
+    program_all(top, rng, epoch - 2, 0, channels)
+
+    for number, offset in enumerate((400, 2047, 25)):
+        if number:
+            top.op("lane_ppm", 1)
+        top.note("lane_ppm_capture_%d" % number)
+        top.arm_capture(epoch + number, 1, offset)
+        watched_rotation(top)
+        settle(top)
+        top.read(host.EPOCH)
+        if top.read(host.ERRORS):
+            raise trk_model.ScenarioError("the model loses a lane word")
+    return top.result()
+
+
+def watched_rotation(top):
+    """A rotation whose capture the bench watches from just before the windows' last words."""
+    top.rotation()
+    marks = [k for k, op in enumerate(top.ops) if op[0] == "rotation_mark"]
+    if len(marks) < 2 or marks[-2] != marks[-1] - 1 or top.ops[marks[-1] + 1][0] != "wait_records":
+        raise trk_model.ScenarioError("no window of both lanes to watch")
+    top.ops.insert(marks[-1] + 1, ("capture_watch",))
+
+
 RUNS = {
     "workload": run_workload,
     "qms": run_qms,
@@ -644,6 +683,7 @@ RUNS = {
     "host_context": run_host_context,
     "r6_r7_gaps": run_r6_r7_gaps,
     "r8_secondary": run_r8_secondary,
+    "lane_ppm": run_lane_ppm,
 }
 
 
