@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set role $::env(VIEW_ROLE)
 set corner [dict get {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95} $role]
-set views $build/views
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build/views"}]
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -15,9 +15,16 @@ foreach lib [glob $build/kit/*.lib] {
 read_db $build/finish/$design.odb
 
 # PARASITICS
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-extract_parasitics -ext_model_file [dict get $corner_rules $role]
-write_spef $views/$design.$corner.spef
+# The hand-off's models are written from sign-off's parasitics, which read about 3% heavier on the clock trees than
+# this extraction. The timer sees an extraction only once its SPEF is read back.
+if {[info exists ::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    extract_parasitics -ext_model_file [dict get $corner_rules $role]
+    write_spef $views/$design.$corner.spef
+    read_spef $views/$design.$corner.spef
+}
 
 # CONSTRAINTS
 # The copy has no set_driving_cell, which would count the slow library's driver into every arc of the model.
