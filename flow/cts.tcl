@@ -171,9 +171,9 @@ foreach line $macro_lines {
 
 # SCAN CLOCK FEEDS
 # The tree builder balances scan_clk at the four mux inputs through one shared chain, which puts about 0.3 ns on
-# every tree in shift mode. The feeds are rebuilt instead: the core mux takes scan_clk through one buffer at the
-# pin, and the l1, l5 and host muxes through buffered lines from a second one, whose delay cells bring their trees'
-# mean arrival to the latest tree's.
+# every tree in shift mode. The feeds are rebuilt instead: the core mux takes scan_clk straight from the pin, and
+# the l1, l5 and host muxes through buffered lines from a buffer there, whose delay cells bring their trees' mean
+# arrival to the latest tree's.
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set scan_port [$block findBTerm scan_clk]
@@ -239,7 +239,7 @@ lassign [$scan_port getFirstPinLocation] found port_x port_y
 set root_x [expr {$port_x / double($dbu)}]
 set root_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 2.0}]
 set root [feed_cell $feed_buffer scan_feed_root $root_x $root_y $scan_net]
-[dict get $mux_pins core] connect [feed_cell $core_feed_buffer scan_feed_core $root_x $root_y $scan_net]
+[dict get $mux_pins core] connect $scan_net
 
 # Each line runs up from the root, then along the band to its mux, with a buffer every feed_pitch.
 set line_end {}
@@ -314,7 +314,8 @@ for {set round 0} {$round < 4} {incr round} {
 
 # PORT BUFFERS
 # Every port that switches meets a buffer first. Repairs at placement took a few of them out, so those ports get
-# one again, and later repairs remove no buffers.
+# one again, and later repairs remove no buffers. scan_clk is the exception: it drives the core mux straight from
+# the pin, since a buffer there cost 0.24 ns of its insertion delay (run 15).
 set port_buffers 0
 foreach port [$block getBTerms] {
     set net [$port getNet]
@@ -325,7 +326,7 @@ foreach port [$block getBTerms] {
             set logic 1
         }
     }
-    if {!$logic} continue
+    if {!$logic || [$port getName] eq "scan_clk"} continue
     set name [regsub -all {[^A-Za-z0-9]} [$port getName] _]
     insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer_$name -net_name port_net_$name
     incr port_buffers
