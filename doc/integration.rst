@@ -2,7 +2,11 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``trk`` in the SoC. The block is one flat hard macro with its own grid on
-met1, met4 and met5; its signals stay on met1 to met4.
+met1, met4 and met5, and its signals stay on met1 to met4. The sign-off command passes on run 14, but the block is not
+signed off, because scan_clk misses its insertion target (see the open items below).
+
+.. include:: integration_tables.rst
+   :end-before: .. begin pins
 
 Placement and pins
 ------------------
@@ -11,31 +15,251 @@ Placement and pins
   clocks and their data on matched routes from the pads, because the input budgets count from the clock pin of the block.
 - The result stream and the register port (res_*, host_*, host_clk, host_rst_n) are on the east edge, toward the
   navigation processor and the always-on host.
-- core_clk and scan_clk enter in the middle of the south edge.
-- The met5 straps end on the west and east edges, where the SoC grid must continue them. The static drop budget of 3%
-  per rail is all spent inside the block, at 4 mW per SRAM macro.
+- core_clk, core_rst_n and the test pins (scan_clk, scan_mode, scan_en, scan_in, scan_out) are in the middle of the
+  south edge, between L1 bank 1 and L5 bank 4.
+- Signal pins are on met3 on the west and east edges and on met2 on the south edge. The north edge has none.
+- Every layer is blocked over the whole block in the LEF, so the SoC routes around it and not across it.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+Power
+-----
+
+The grid has met1 rails, met4 straps and met5 straps, with met5 straps across every macro joined to its met4 supply
+pins. Supply enters only at the two ends of each met5 strap, on the west and east edges, and the SoC grid must continue
+every strap there. The supply pins in the table above are those strap ends. They are the feed points that the sign-off
+configuration lists under ``[power]`` (``make feeds`` writes them from the power grid stage), and the table generator
+fails if the two disagree.
+
+The static IR-drop figure rests on these assumptions:
+
+- The analysis is static, at ss_100C_1v60, with the activity of the testbench's workload run (``+test=workload``). That
+  run is simulated without cell delays, so glitch power is left out.
+- Each feed point is an ideal source at the corner's supply (1.60 V). The drop of the SoC grid up to the strap ends is
+  not in the figure.
+- Each SRAM macro draws what its typical view gives plus 4 mW (``power.macro_mw`` in the limits). Power and IR drop are
+  therefore estimates.
+- The specification gives 3% per rail, and because the project has one level the block takes all of it. In the chip
+  the drop of the SoC grid adds to the block's own, so the chip's share-out must hold the sum. Run 14 used 0.36% on
+  vccd1 (5.8 mV).
+
+.. include:: integration_tables.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+The power groups add up to the total. Internal, switching and leakage power are the timer's own figures, and they leave
+out the macro allowance, which the SRAM group includes.
 
 Clocks
 ------
 
 - core_clk is shared with the navigation processor, whose tree is 3.5 ns. The block's tree is built so that the
-  result-stream registers see core_clk 3.0 to 3.5 ns after the pin; the measured figure is in the README.
+  result-stream registers see core_clk 3.0 to 3.5 ns after the pin (3.20 to 3.31 ns at ss_100C_1v60 in run 14).
 - The four functional clocks are asynchronous to each other and to the block's crossings, which are bounded by
   set_max_delay in the constraints. Do not add clock groups at the SoC level that remove those bounds.
-- In shift mode scan_clk replaces all four functional clocks at their roots.
+- In shift mode scan_clk replaces all four functional clocks at their roots, so it reaches every flop, latch and SRAM
+  clock pin of the block through the four trees.
+
+The table below is what the chip's tree balancing needs. It gives the latest arrival of the rising clock edge at every
+register, latch and SRAM clock pin, counted from the clock pin of the block, with the constraints' 5% late derate.
+core_clk, l1_clk, l5_clk and host_clk are taken in func mode and scan_clk in shift mode. The limits are the
+specification's, and the own check that applies them fails the row marked FAIL.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+The port budgets count from the sign-off's mean arrival at the registers (next section), which is taken midway between
+the early and late arrivals and so lies about 5% below the mean in this table. The navigation processor's registers
+should see core_clk at that mean arrival, or the difference comes out of the result stream's 4.9 ns. The same holds for
+the host's registers and host_clk against the register port's 10.4 ns. The lane budgets count from the block's own
+clock pins, so the lane clocks need no balancing outside the block. The test controller's scan_clk should be balanced
+to scan_clk's arrival in shift mode.
+
+Interface budgets
+-----------------
+
+The port budgets are those of :doc:`interface`, set in the constraints of each mode and held by the limits of the
+sign-off configuration. A budget is the part of the cycle that the SoC side may use, counted from a reference edge.
+For the lanes the reference is the rising clock edge at the block's own clock pin, so the SoC must keep the relation
+between each forwarded clock and its data from the pads to the block. Every other port counts from the mean arrival of
+its clock at the block's registers (the ``at_mean_arrival`` reference of the constraints), and the registers on the SoC
+side should be clocked at that same time.
+
+.. list-table:: Port budgets (ns)
+   :header-rows: 1
+   :widths: 16 30 18 18 18
+
+   * - Interface
+     - Ports
+     - Reference
+     - Input delay, min / max
+     - Output delay, min / max
+   * - L1 lane
+     - l1_data, l1_epoch
+     - l1_clk at the pin
+     - 8.0 / 33.0
+     -
+   * - L5 lane
+     - l5_data, l5_epoch
+     - l5_clk at the pin
+     - 3.0 / 12.0
+     -
+   * - Result stream
+     - res_ready in, res_valid, res_last and res_data out
+     - core_clk, mean arrival
+     - 0.0 / 4.9
+     - 0.0 / 4.9
+   * - Register port
+     - host_req, host_we, host_addr and host_wdata in, host_ack and host_rdata out
+     - host_clk, mean arrival
+     - 0.0 / 10.4
+     - 0.0 / 10.4
+   * - Scan ports, func mode
+     - scan_in, scan_out
+     - core_clk, mean arrival
+     - 0.0 / 4.8876
+     - 0.0 / 4.8876
+   * - Resets
+     - core_rst_n, l1_rst_n, l5_rst_n, host_rst_n
+     - none
+     - at most 10.0 to the synchronizer, hold not timed
+     -
+   * - Every port, shift mode
+     - all inputs and outputs but the clocks, scan_mode and scan_en
+     - scan_clk, mean arrival
+     - 0.0 / 16.0
+     - 0.0 / 16.0
+
+A maximum input delay is the latest time that the data may settle after the reference edge, and a minimum is the
+earliest time that it may change. An output holds until the reference edge plus its minimum, and it is valid from its
+maximum before the next reference edge. The scan ports and the shift mode get 40% of their clock's period. The
+resets are asynchronous, so they are bounded by set_max_delay and have no hold check. Drivers and loads are as
+:doc:`interface` gives them.
+
+The references, at each corner:
+
+.. include:: integration_tables.rst
+   :start-after: .. begin arrivals
+   :end-before: .. end arrivals
+
+What the block uses of each budget shows in its slack. A positive setup slack at a port is the time by which the SoC
+side may exceed the maximum delay before a path fails, and a positive hold slack is the time by which it may undercut
+the minimum.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin interfaces
+   :end-before: .. end interfaces
+
+The sign-off keeps the worst path of each endpoint. An output's endpoint is its port, so its figure is exact. An input's
+figure is the worst endpoint whose worst path starts at one of its ports, and the generator fails if our own timer,
+searching from the ports, finds a path more than 10 ps worse.
+
+In run 14 two budgets are close:
+
+- res_ready has 0.883 ns of setup slack at ss_100C_1v60, the worst path of the whole block, because it enables every
+  output register of the result stream. Any delay of res_ready past 4.9 ns comes straight off the block's margin.
+- The register port's inputs have 0.113 ns of hold slack at ff_n40C_1v95 (host_wdata), so the host side must keep its
+  minimum delay of 0 ns.
+
+The lanes use little of their budgets, and in shift mode every port has at least 15 ns of setup slack.
 
 Resets
 ------
 
 Each domain has its own reset pin, asserted asynchronously and released synchronously inside the block. Hold any reset at
-least 250 ns. A reset of one domain alone leaves the others running, as :doc:`interface` specifies; the SoC may reset a
+least 250 ns. A reset of one domain alone leaves the others running, as :doc:`interface` specifies. The SoC may reset a
 lane while its front end restarts without touching the core.
 
-Test
-----
+Scan test
+---------
 
-Scan uses eight chains on scan_in[7:0] and scan_out[7:0] at 25 MHz. Hold scan_mode and scan_en high for the whole of
-shift and the four reset pins inactive. The SRAMs are deselected while scan_mode is high.
+Every flop of the block is a mux-scan flop. The flops are stitched by placement into eight chains from scan_in[n] to
+scan_out[n], each domain along a serpentine from west to east, and the order of domains is core, L1, core, L5, core,
+host and core. A chain crosses from one tree to another only through a lockup latch (sky130_fd_sc_hd__dlxtn_1) on the
+launching flop's clock. The latch is transparent while that clock is low, so the bit moves on at the falling edge and
+the next tree gets half a cycle of hold margin. No chain ends on a synchronizer's first stage. In run 14 the chains
+held 1,074 or 1,075 flops each, 8,597 in all, with six lockup latches.
+
+Shift mode runs as follows:
+
+- scan_mode and scan_en are high for the whole of shift, and the four reset pins are held inactive (high). The reset
+  synchronizers' flops are on the chains and still take their pin's reset.
+- scan_mode selects scan_clk at the clock mux of each domain, holds every reset synchronizer's output inactive and
+  deselects the SRAMs. scan_en selects the scan input of every flop and the test enable of every clock gate.
+- scan_clk runs at 25 MHz at most. scan_in is sampled and scan_out changes on its rising edge, within the 16 ns budgets
+  above.
+- The clock muxes are plain multiplexers (``clock_mux``), not glitch-free switches, so scan_mode must change only while
+  the clocks at the muxes are stopped.
+
+A flush of every chain is simulated on the routed netlist in shift mode (``make checks``). A capture cycle, with
+scan_mode high and scan_en low, is not a mode of the constraints, so capture is not timed, and no test patterns have
+been generated for the block. The hand-off has no scan definition file, so the chain order is traced in the netlist
+from each scan_in to its scan_out.
+
+SRAM timing
+-----------
+
+The nine macros (seven sky130_sram_2kbyte_1rw1r_32x512_8 and two sky130_sram_1kbyte_1rw1r_32x256_8) have a typical
+view only. The constraints of both modes therefore derate the macros' delays by the role of the corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Corner
+     - Late derate
+     - Early derate
+   * - slow
+     - ss_100C_1v60
+     - 2.0
+     - 0.9
+   * - typical
+     - tt_025C_1v80
+     - 1.1
+     - 0.9
+   * - fast
+     - ff_n40C_1v95
+     - 1.1
+     - 0.64
+
+The 2.0 and 0.64 are the ratios by which the cells' own delays grow from tt to ss and shrink from tt to ff (:doc:`plan`,
+Memories). The 1.1 and 0.9 are the 10% that sign-off asks of a view that has no corner of its own. The derates scale the
+macros' delay arcs, clock to read data among them. The setup and hold values at the macro pins (0.103 ns and -0.056 ns
+in the typical view, on address, data, mask and selects) are used unscaled at every corner.
+
+These margins rest on the derates:
+
+- Read data leaves a macro after the falling edge and is captured on the next rising edge by flops beside the macro,
+  so the read arc and its wire must fit in half a period. The table gives the slack of the worst read path and the
+  derate at which it would reach zero. In run 14 the slow corner's read arc could be 6.6 times its typical value
+  before the worst read path failed.
+- Setup and hold into the macros rest on the typical check values. In run 14 hold into the macros had 0.196 ns of
+  slack at ff_n40C_1v95.
+- The macros' share of power and IR drop rests on their typical view and the 4 mW allowance (see Power).
+- The macros' 0.04 ns slew limit on address and mask pins, which no cell of the kit meets, is replaced by the 0.75 ns
+  of the constraints, as the sign-off configuration records with its reason. The worst address slew was 0.70 ns at
+  ss_100C_1v60 in run 14.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin sram
+   :end-before: .. end sram
+
+Every figure that passes through a macro, in these notes and in the hand-off timing models, is an estimate.
+
+Open items
+----------
+
+- scan_clk's insertion delay over the four trees in shift mode is 3.40 ns against 3.0 ns (run 14, the clocks table).
+  The core tree, balanced over the registers' 2.7 mm reach, takes more than the 2.8 ns that the plan left it. The miss
+  stands on the sign-off's pending list, and ``make signoff`` fails on it.
+- The placed cell count is far above the planned 38,000. The die is fixed at the frozen outline.
+- The loop gains that the testbench uses lose lock on some L5 channels across 10 s gaps in the model itself, so tracking
+  quality across gaps is not yet shown.
+- The NavIC L1 generator's feedback and initial conditions are checked against published balance properties and an
+  independent transcription, not against first chips from the ICD.
 
 Views
 -----

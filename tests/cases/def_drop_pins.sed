@@ -1,0 +1,1 @@
+/^PINS /,/^END PINS/d
