@@ -198,8 +198,9 @@ to fail).
      - limits of 0.1 ns; three delay cells on one branch
    * - gray
      - For each Gray pointer bit, the arrival at its first synchronizer stage measured from the launch clock's edge at
-       its port (launch latency, clock-to-Q and wire): spread of the four bits at most 1.0 ns, each at most 10 ns.
-     - limits of 0.1 ns; three delay cells on one bit
+       its port (launch latency, clock-to-Q and wire), and that arrival less the first stage's own clock arrival:
+       spread of the four bits at most 1.0 ns both ways, each at most 10 ns.
+     - limits of 0.1 ns; three delay cells on one bit; three delay cells on one first stage's clock
 
 The limits stand once, in ``scripts/limits.tcl``. The clock and Gray figures are only meaningful on a database with
 clock trees, and only final with the sign-off command's extracted parasitics.
