@@ -9,8 +9,9 @@ logic. Each visit extrapolates the channel's carrier and code across the time si
 seconds of RF-off gap, and closes its loops over that irregular interval. Results go to the navigation processor as a
 32-bit valid/ready stream, and the host programs the block through a request/acknowledge register port.
 
-The block is one flat level in sky130hd at 81.84 MHz, with nine SRAM macros and about 38,000 cells. Ports, registers and
-records are specified in :doc:`interface`. The review of this plan is kept in :doc:`design_review`.
+The block is one flat level in sky130hd at 81.84 MHz, with nine SRAM macros and about 63,000 standard cells at TAPS 6
+(see Size). Ports, registers and records are specified in :doc:`interface`. The review of this plan is kept in
+:doc:`design_review`.
 
 Clocks, resets and modes
 ------------------------
@@ -249,7 +250,7 @@ Correlator
 TAPS, the number of taps, is the block's sizing parameter: 6 to 12 are accepted and the rotation time does not depend on
 it. It is set so that the placed cell count comes nearest 38,000. The whole-block synthesis gave 48,242 cells at TAPS 6,
 50,317 at 8 and 53,879 at 12 (about 900 cells a tap), so even the smallest count lies above 38,000 and TAPS is 6. The
-excess over the plan sits in the context engine and the generators, not in the correlator; the README keeps the figures.
+excess over the plan sits in the context engine and the generators, not in the correlator (see Size).
 With TAPS 6 the prompt is tap 3, early taps are 4 and 5 and late taps 0 to 2.
 
 Each tap sums the 16 products Iw r and Qw r of a group (r = +1 for chip 0 and -1 for chip 1) and adds them to 24-bit I and
@@ -381,6 +382,69 @@ about 0.64 from tt to ff, so the constraints derate the macros by 2.0 late at th
 one, well past the 10% that sign-off asks. Every figure that rests on the macros' timing is an estimate. Their 0.04 ns
 slew limit on address and mask pins, which no cell meets, is listed with its reason in the sign-off configuration.
 
+Size
+----
+
+The first estimate was about 38,000 cells. At TAPS 6, the smallest setting, synthesis gives 46,223 cells and the routed
+layout holds 63,389 standard cells, taps and fill aside (run 16, ``make cell-classes``). The context engine, with its
+shared multiplier, divider and CORDIC, is two fifths of the logic, and the code generators and the correlator each
+about a seventh.
+
+.. list-table:: Cells by unit and by layout step (run 16)
+   :header-rows: 1
+
+   * - Unit or step
+     - Synthesized
+     - In the layout
+   * - Context engine (u_engine)
+     - 20,309
+     - 18,150
+   * - Code generators (u_code_gen)
+     - 6,522
+     - 6,088
+   * - Correlator (u_correlator)
+     - 6,395
+     - 6,083
+   * - Carrier and code NCOs (u_nco)
+     - 4,090
+     - 3,749
+   * - Capture (u_capture)
+     - 1,904
+     - 1,856
+   * - Result stream (u_result)
+     - 1,447
+     - 1,379
+   * - Scheduler (u_scheduler)
+     - 1,306
+     - 1,246
+   * - Lane front ends and FIFOs, rings, reader, host port, clock muxes, reset synchronizers
+     - 1,708
+     - 1,707
+   * - Logic that synthesis flattened into the top level
+     - 2,540
+     - 2,408
+   * - Setup repair: buffers, and gates rebuilt or cloned
+     -
+     - 17,987
+   * - Slew, load, fanout and length repair, port buffers
+     -
+     - 1,294
+   * - Clock trees, macro clock lines and feeds
+     -
+     - 761
+   * - Hold buffers, antenna cells, tie cells, lockup latches
+     - 2
+     - 681
+   * - Total
+     - 46,223
+     - 63,389
+
+Layout adds 17,166 cells. Almost all of it is setup repair at ss_100C_1v60, where a full adder takes about 1.2 ns: the
+timing-driven placement buffers the long nets of the engine's multiplier and the correlator's adder trees, and repair
+rebuilds 4,273 gates. Keeping none of the placement's buffers saved no cells, because the repair after placement then
+added 8,817 of its own (run 15). Repair also resizes and removes synthesis's buffers, so the units hold 3,555 cells
+fewer than synthesis gave them.
+
 Floorplan
 ---------
 
@@ -424,7 +488,8 @@ the core tree's longest branches.
 
 The tree builder balances the scan_clk inputs of the four muxes through one shared chain, which put about 0.3 ns on
 every tree in shift mode (run 07). The flow therefore removes that chain after building the trees and draws the feeds
-itself: the core mux sits between the core_clk and scan_clk pins, and the l1, l5 and host muxes get a line of large
+itself: the core mux sits between the core_clk and scan_clk pins and takes scan_clk straight from its pin (a buffer
+there cost 0.24 ns, run 15), and the l1, l5 and host muxes get a line of large
 clock buffers with delay cells at the mux end, added until each tree's mean arrival in shift mode matches the core
 tree's. A delay ahead of the core mux on core_clk brings the result-stream registers toward the neighbours' trees
 without lengthening scan_clk.
@@ -436,6 +501,10 @@ a stage and as many as keep the clock's polarity, with delay cells ahead of the 
 meets the registers' mean arrival (run 12). The registers' tree itself, nine levels below the mux, is what the tree
 builder reaches with any of its settings, and a balanced tree over the registers' 2.7 mm reach at ss, with the mux and
 the port buffer ahead of it, lands above the 2.8 ns planned here: the measured insertion delays are in the README.
+Two other structures were slower on the flow's extraction (run 15): copies of the core mux at the tree's fourth level
+fed by lines of their own from the scan_clk pin, and a trunk of separate lines to 16 groups of registers with local
+trees. No point of the boundary shortens the registers' reach from the pins, so scan_clk's 3.0 ns needs a decision
+above the block (3.5 ns for scan_clk as for core_clk, or another test clock entry).
 
 .. list-table::
    :header-rows: 1
