@@ -68,9 +68,10 @@ First review
        0.6 ns skew.
      - serious
      - Core and scan clocks enter mid-south, core tree about 2.8 ns, balancing delay on the scan feeds of the other
-       trees; the SRAM clock pins leave the core tree for lines of their own (run 12).
+       trees; the SRAM clock pins leave the core tree for lines of their own (run 12); scan_clk enters the core mux
+       from its pin with no buffer (run 15).
      - own check clock-trees in both modes at ss and ff on sign-off parasitics; scan_clk's insertion still over its
-       limit (README)
+       limit (3.30 ns in run 16), and two other tree structures were slower (run 15)
    * - R10
      - Two radix-2 divisions take 96 cycles and push the 0.25 ms rotation to 3,124 cycles.
      - minor
