@@ -273,7 +273,9 @@ Hand-off files
 
 ``make handoff HANDOFF_RUN="run N"`` copies the files below from the routed database and the sign-off run into
 ``build/flow/handoff`` and writes ``manifest.csv`` beside them. It fails when any file is missing or empty, and then
-runs the two checks below, whose reports go to ``checks/``. It builds nothing itself, so ``make signoff`` comes first.
+runs the two checks below, whose reports go to ``checks/``. It builds no layout, so ``make signoff`` comes first, but
+it writes the timing models again from the sign-off run's parasitics, one corner to a session, because the flow's
+own extraction reads about 3% lighter on the clock trees and its models then missed the check below by up to 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +290,7 @@ runs the two checks below, whose reports go to ``checks/``. It builds nothing it
    * - ``trk.lef``
      - Abstract for top-level placement and routing, with every layer blocked over the whole block
    * - ``trk__ss_100C_1v60.lib``, ``trk__tt_025C_1v80.lib``, ``trk__ff_n40C_1v95.lib``
-     - Timing model of the functional mode at each corner
+     - Timing model of the functional mode at each corner, from the sign-off parasitics
    * - ``trk.v``
      - Routed netlist without fill cells, for LVS, equivalence and gate-level simulation
    * - ``trk.ss_100C_1v60.spef``, ``trk.tt_025C_1v80.spef``, ``trk.ff_n40C_1v95.spef``
