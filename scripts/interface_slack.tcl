@@ -1,22 +1,5 @@
-# INPUTS
-# Without CHECK_SPEF the setup would estimate the wires from placement, so the session must name a SPEF that exists.
-foreach name {CHECK_DB CHECK_SPEF} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "INTERFACES FAIL: $name is not set"
-        exit 1
-    }
-    if {![file readable $::env($name)]} {
-        puts "INTERFACES FAIL: $name $::env($name) does not exist"
-        exit 1
-    }
-}
-
+set report_tag INTERFACES
 source scripts/timing_setup.tcl
-
-if {!$tree_built} {
-    puts "INTERFACES FAIL: mode $mode, corner $corner, the database has no clock tree"
-    exit 1
-}
 
 # MACRO PINS
 set macro_clock_pins {}

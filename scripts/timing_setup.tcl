@@ -1,3 +1,17 @@
+# A report session names its parasitics, since without them the wires would be estimated from placement.
+if {[info exists report_tag]} {
+    foreach name {CHECK_DB CHECK_SPEF} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            puts "$report_tag FAIL: $name is not set"
+            exit 1
+        }
+        if {![file readable $::env($name)]} {
+            puts "$report_tag FAIL: $name $::env($name) does not exist"
+            exit 1
+        }
+    }
+}
+
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set build $::env(FLOW_BUILD)
 set mode $::env(CHECK_MODE)
@@ -50,6 +64,10 @@ dict for {net sinks} $sinks_of_net {
     }
 }
 set tree_built [expr {$widest > 0 && $widest <= 200}]
+if {[info exists report_tag] && !$tree_built} {
+    puts "$report_tag FAIL: mode $mode, corner $corner, the database has no clock tree"
+    exit 1
+}
 
 # PARASITICS
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {

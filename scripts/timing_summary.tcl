@@ -1,22 +1,5 @@
-# INPUTS
-# Without CHECK_SPEF the setup would estimate the wires from placement, so a summary must name a SPEF that exists.
-foreach name {CHECK_DB CHECK_SPEF} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts "SUMMARY FAIL: $name is not set"
-        exit 1
-    }
-    if {![file readable $::env($name)]} {
-        puts "SUMMARY FAIL: $name $::env($name) does not exist"
-        exit 1
-    }
-}
-
+set report_tag SUMMARY
 source scripts/timing_setup.tcl
-
-if {!$tree_built} {
-    puts "SUMMARY FAIL: mode $mode, corner $corner, the database has no clock tree"
-    exit 1
-}
 
 # ANNOTATION
 # A SPEF of another layout reads with warnings only and leaves most drivers unannotated. The tie cells and
