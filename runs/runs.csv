@@ -15,3 +15,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 13_macro_clock_lines,2026-12-20,17b0035,sign-off (full),1.159,0.000,0.109,0,0,689516,46223,make signoff --record from a clean clone; failed clocks (slew 161 ps at tt) and electrical (SRAM address slew 0.79 ns); core_clk 3.261 ns passes; scan_clk 3.328 ns over 3.0
 14_signoff_pass,2026-12-20,ff74ce8,sign-off (full),0.883,0.000,0.113,0,0,673595,46223,make signoff --record from a clean clone; SIGNOFF PASS (29 checks); own checks pass but scan_clk insertion 3.396 ns over 3.0 (core_clk 3.328 ns within 3.5)
 15_scan_clock_entry,2026-12-20,dd92a3b,clock trees (flow extraction after the ECO stage),0.553,0.000,0.123,,,,,"scan_clk latest 3.062 ns and skew 0.294 ns with the pin straight into the core mux (run 14 build: 3.197); mux copies below the trunk 3.708 ns and a trunk of 16 lines 3.410 ns, both dropped"
+16_release_signoff,2026-12-20,dd92a3b,sign-off (full),0.699,0.000,0.114,0,0,676473,46223,"make signoff --record from a clean clone; SIGNOFF PASS (29 checks, die-area goal met); own checks pass but scan_clk insertion 3.298 ns over 3.0 (core_clk 3.375 ns within 3.5); 63,389 cells in the layout"
