@@ -16,3 +16,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 14_signoff_pass,2026-12-20,ff74ce8,sign-off (full),0.883,0.000,0.113,0,0,673595,46223,make signoff --record from a clean clone; SIGNOFF PASS (29 checks); own checks pass but scan_clk insertion 3.396 ns over 3.0 (core_clk 3.328 ns within 3.5)
 15_scan_clock_entry,2026-12-20,dd92a3b,clock trees (flow extraction after the ECO stage),0.553,0.000,0.123,,,,,"scan_clk latest 3.062 ns and skew 0.294 ns with the pin straight into the core mux (run 14 build: 3.197); mux copies below the trunk 3.708 ns and a trunk of 16 lines 3.410 ns, both dropped"
 16_release_signoff,2026-12-20,dd92a3b,sign-off (full),0.699,0.000,0.114,0,0,676473,46223,"make signoff --record from a clean clone; SIGNOFF PASS (29 checks, die-area goal met); own checks pass but scan_clk insertion 3.298 ns over 3.0 (core_clk 3.375 ns within 3.5); 63,389 cells in the layout"
+17_release_run,2026-12-20,78810ad (build of dd92a3b),sign-off (full; --release),0.699,0.000,0.114,0,0,676473,46223,"signoff run --release on run 16's build: SIGNOFF PASS (30 checks, record within limits, release flag set); the own scan_clk miss (3.298 ns) is not among the command's checks"
