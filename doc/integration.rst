@@ -270,15 +270,15 @@ Views
 -----
 
 The Makefile builds the hand-off views from the routed database: GDS, LEF, Liberty for each corner, the netlist, SPEF and
-the SDC of both modes. The Liberty views are written one corner per session. Figures that rest on the SRAM macros' timing
-come from their typical view with the derates of :doc:`plan` and are estimates.
+the SDC of each mode and corner. The Liberty views are written one corner per session. Figures that rest on the SRAM
+macros' timing come from their typical view with the derates of :doc:`plan` and are estimates.
 
 Hand-off files
 --------------
 
 ``make handoff HANDOFF_RUN="run N"`` copies the files below from the routed database and the sign-off run into
 ``build/flow/handoff`` and writes ``manifest.csv`` beside them. It fails when any file is missing or empty, and then
-runs the two checks below, whose reports go to ``checks/``. It builds no layout, so ``make signoff`` comes first, but
+runs the three checks below, whose reports go to ``checks/``. It builds no layout, so ``make signoff`` comes first, but
 it writes the timing models again from the sign-off run's parasitics, one corner to a session, because the flow's
 own extraction reads about 3% lighter on the clock trees and its models then missed the check below by up to 50 ps.
 
@@ -300,24 +300,43 @@ own extraction reads about 3% lighter on the clock trees and its models then mis
      - Routed netlist without fill cells, for LVS, equivalence and gate-level simulation
    * - ``trk.ss_100C_1v60.spef``, ``trk.tt_025C_1v80.spef``, ``trk.ff_n40C_1v95.spef``
      - Sign-off parasitics, for flat timing of the top with the netlist
-   * - ``trk.func.sdc``, ``trk.shift.sdc``
-     - Constraints of the two modes. They source the sign-off command's ``sdc.tcl`` for the port budgets.
+   * - ``trk.func.ss_100C_1v60.sdc``, ``trk.func.tt_025C_1v80.sdc``, ``trk.func.ff_n40C_1v95.sdc`` and the same
+       three ``trk.shift.*.sdc``
+     - Constraints of each mode for timing the routed layout at one corner, with every clock propagated
    * - ``manifest.csv``
      - Size, SHA-256, run and commit of each file, with a note when the tree had uncommitted changes
 
-We check two things before the files leave:
+The committed constraints, ``constraints/func.sdc`` and ``constraints/shift.sdc``, serve the flow and sign-off. They
+source the sign-off command's ``sdc.tcl``, whose ``at_mean_arrival`` picks the reference register of each port budget
+once the clock tree is built, and they take the SRAM derates from the role of the corner. A chip team can't read them
+without the sign-off installation, so the hand-off carries SDCs written from them by ``scripts/handoff_sdc.tcl``. It
+reads the routed database with the sign-off parasitics, one corner to a timer session as sign-off does, and writes the
+reference pin that was chosen into every port budget and the corner's derates in place of the switch. The first lines
+of each file name the run and the corner.
+
+The reference register differs between the corners, because each corner's mean arrival lies nearest another register.
+In run 16 core_clk and scan_clk got a different register at each of the three corners and host_clk two, so each file
+must be used at its own corner only. Sign-off's own sessions chose other registers at some corners, less than 1 ps
+apart in arrival, and with its choices no port slack moved by more than 0.8 ps.
+
+We check three things before the files leave:
 
 - LEF against GDS. The macro's SIZE must equal the top cell's boundary (the die area on layer 235/4) within one
   database unit (1 nm), no drawn shape may lie outside that boundary, and every LEF pin rectangle must match a pin
   shape on its metal's datatype 16 within 1 nm, carrying a label of the pin's name on datatype 5. GDS pin shapes and
   labels that no LEF pin accounts for fail too.
 - Liberty against flat timing, at ss_100C_1v60 and ff_n40C_1v95. Every port of the lane, result stream, register port
-  and scan groups is timed twice under the functional SDC without its drivers: once flat on the routed database with
-  the sign-off SPEF, and once with the model as the only cell of a wrapper. Ports count from the ideal clock edge at
-  the pin with no uncertainty, every input has a slew of 0.05 ns and then 0.3 ns, and outputs carry the SDC's loads.
-  The setup and hold values of each input and the early and late clock-to-output delays of each output must agree
-  within 20 ps or 5% of the flat figure, whichever is larger. The 5% is the derate that sign-off already puts on
+  and scan groups is timed twice under the committed functional SDC without its drivers: once flat on the routed
+  database with the sign-off SPEF, and once with the model as the only cell of a wrapper. Ports count from the ideal
+  clock edge at the pin with no uncertainty, every input has a slew of 0.05 ns and then 0.3 ns, and outputs carry the
+  SDC's loads. The setup and hold values of each input and the early and late clock-to-output delays of each output must
+  agree within 20 ps or 5% of the flat figure, whichever is larger. The 5% is the derate that sign-off already puts on
   every cell and net, and the 20 ps floor, under the 50 ps hold uncertainty, keeps values near zero from failing on
-  table interpolation alone.
-
-The reset pins, the clock pins' own arcs (pulse width, period, clock tree paths) and the shift mode are not compared.
+  table interpolation alone. The reset pins, the clock pins' own arcs (pulse width, period, clock tree paths) and the
+  shift mode are not compared.
+- Hand-off SDCs against the committed constraints, for each mode and corner. One timer session reads the hand-off
+  database, the corner's Liberty and SPEF and the hand-off SDC, and stops if anything sources the sign-off
+  installation. A second session reads the committed SDC as sign-off does. An error, or a constraint that matches
+  nothing, fails the check. The worst setup and hold slack of the block, and from or to each data port, must agree
+  within 5 ps. In run 16 no figure differed by as much as 0.1 ps (284 figures in func and 290 in shift at each
+  corner).

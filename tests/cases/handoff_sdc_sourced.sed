@@ -1,0 +1,1 @@
+1a source /opt/signoff/sdc.tcl
