@@ -1,6 +1,7 @@
 source flow/settings.tcl
 read_stage pdn
 read_sdc $sdc
+bound_gray_pointers
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use

@@ -98,6 +98,22 @@ proc check_supplies {} {
     }
 }
 
+# GRAY POINTERS
+# The constraints let a lane crossing take 6 ns, and hold repair in shift mode, where both ends share scan_clk, once
+# padded one L5 write pointer bit by 1.2 ns (run 16). The flow holds each pointer bit to gray_bound from its launch
+# clock pin, setup time of the first stage included, so that the bits of one pointer can differ by no more than
+# gray_bound less the setup time and the fastest clock-to-output (about 0.8 ns at ss_100C_1v60).
+set gray_bound 2.0
+set gray_first_stages {u_l1_fifo.u_*_gray_sync*.u_stage0/D u_l5_fifo.u_*_gray_sync*.u_stage0/D}
+
+proc bound_gray_pointers {} {
+    set pins [get_pins $::gray_first_stages]
+    if {[llength $pins] != 16} {
+        error "gray pointers: [llength $pins] first synchronizer stages found, not 16"
+    }
+    set_max_delay -ignore_clock_latency $::gray_bound -to $pins
+}
+
 # TIMING SCENES
 set fast_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set typical_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -179,8 +195,11 @@ proc read_modes {roles} {
         foreach role $roles {
             set ::env(SIGNOFF_ROLE) $role
             read_sdc -mode ${mode}_$role $sdc
+            set_mode ${mode}_$role
+            if {$mode eq "func"} {
+                bound_gray_pointers
+            }
             if {$::clock_tree_built} {
-                set_mode ${mode}_$role
                 set_propagated_clock [all_clocks]
             }
         }
