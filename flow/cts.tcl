@@ -45,10 +45,13 @@ proc delay_cell_for {cells gap tolerance} {
 }
 
 # CLOCK TREES
-# One build serves both modes. The clock muxes keep their size through the repairs; the core mux, which heads the
-# longest tree, is made the larger size of the same function first, 0.08 ns faster into the tree's root.
+# One build serves both modes. The clock muxes keep their size through the repairs, and each is made the larger
+# size of the same function first: the core mux came 0.08 ns faster into its tree's root, and the mux2_4 of the lanes
+# and the host took 0.48 to 0.54 ns at ss_100C_1v60 (run 20).
 set_placement_padding -masters $padded_cells -left 1 -right 1
-[[ord::get_db_block] findInst u_core_clk_mux.u_mux] swapMaster [[ord::get_db] findMaster $core_mux_cell]
+foreach domain {core l1 l5 host} {
+    [[ord::get_db_block] findInst u_${domain}_clk_mux.u_mux] swapMaster [[ord::get_db] findMaster $clock_mux_cell]
+}
 set clock_muxes [get_cells {u_core_clk_mux.u_mux u_l1_clk_mux.u_mux u_l5_clk_mux.u_mux u_host_clk_mux.u_mux}]
 set_dont_touch $clock_muxes
 
@@ -77,7 +80,7 @@ puts "cts: [llength $macro_clock_pins] macro clock pins held out of the core tre
 
 detailed_placement
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none -no_gate_clones -buf_list $cts_cells
+clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr half -no_gate_clones -buf_list $cts_cells
 estimate_parasitics -placement
 set register_mean [mean [sink_latencies func_slow core_clk core 7]]
 set macro_target [expr {$register_mean + $macro_line_late}]
@@ -297,14 +300,28 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # CORE CLOCK DELAY
-# The result stream's neighbours see their own trees at 3.5 ns, so the core registers are brought toward
-# core_latency_aim by delay cells on core_clk ahead of its mux, where scan_clk does not pass.
+# The result stream's neighbours see their own trees at 3.0 to 3.5 ns, so delay cells go on core_clk ahead of its
+# mux, where scan_clk does not pass, until the earliest result-stream register reaches result_latency_aim.
+set result_pins {}
+foreach pin [concat [get_fanin -to [get_ports {res_valid res_last res_data[*]}] -startpoints_only -flat] \
+        [get_fanout -from [get_ports res_ready] -endpoints_only -flat]] {
+    if {[catch {get_cells -of_objects $pin} inst]} continue
+    lappend result_pins {*}[get_pins -quiet -of_objects $inst -filter "is_register_clock"]
+}
+set result_pins [lsort -unique [lmap pin $result_pins { get_full_name $pin }]]
+if {[llength $result_pins] < 30} {
+    error "cts: [llength $result_pins] result-stream registers found"
+}
+puts "cts: [llength $result_pins] result-stream registers"
+proc earliest_result {} {
+    tcl::mathfunc::min {*}[lmap pin $::result_pins { pin_arrival func_slow $pin }]
+}
 set core_pin [[[dict get $mux_pins core] getInst] findITerm A0]
 lassign [[$core_pin getInst] getLocation] mux_x mux_y
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
-    set gap [expr {$core_latency_aim - [mean [sink_latencies func_slow core_clk core 25]]}]
-    puts [format "cts: round %d, core_clk is %.3f ns short of its aim" $round $gap]
+    set gap [expr {$result_latency_aim - [earliest_result]}]
+    puts [format "cts: round %d, the earliest result-stream register is %.3f ns short of its aim" $round $gap]
     set master [delay_cell_for $delay_cells $gap $feed_tolerance]
     if {$master eq ""} break
     set net [$core_pin getNet]

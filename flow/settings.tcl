@@ -129,17 +129,17 @@ set corner_rules [dict create \
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set cts_max_skew 0.3
 set cts_max_slew 0.20               ;# at 0.25 ss a register read 161 ps at typical (run 13, limit 150); 0.20 was no slower on estimates (run 12)
-# The sizes 1 and 2 that the tree builder picks to balance branches are slow into routed wire: without them the core
-# tree's latest arrival on extracted wires fell by 0.04 ns and its skew from 0.44 to 0.32 ns (run 12).
-set cts_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
-set core_latency_aim 2.65           ;# mean on placement estimates, which sign-off extraction raises by about 0.5 ns
+# Two-stage buffers and small inverters are slow at ss_100C_1v60: with inverters of sizes 8 and 16 and clkbuf_16
+# alone, the core tree's latest arrival on placement estimates fell from 3.050 to 2.917 ns at the same placement (run 20).
+set cts_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
+set result_latency_aim 2.85         ;# earliest result-stream register on placement estimates, 0.28 ns under sign-off (run 16)
 set macro_line_cell sky130_fd_sc_hd__clkinv_16
 set macro_line_first sky130_fd_sc_hd__clkinv_8
 set macro_line_pitch 800.0          ;# longest run of one inverter on a macro clock line
 set macro_line_late 0.0             ;# macro clock pins' aim against the core registers' mean arrival at the tree
 set macro_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 1.2 sky130_fd_sc_hd__clkdlybuf4s25_1 0.9 sky130_fd_sc_hd__clkdlybuf4s18_1 0.77 sky130_fd_sc_hd__clkbuf_2 0.45 sky130_fd_sc_hd__buf_4 0.35 sky130_fd_sc_hd__buf_8 0.27}   ;# into a line's last inverter, at ss
 set feed_buffer sky130_fd_sc_hd__clkbuf_16
-set core_mux_cell sky130_fd_sc_hd__mux2_8
+set clock_mux_cell sky130_fd_sc_hd__mux2_8
 set feed_pitch 800.0
 set feed_tolerance 0.06
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.78 sky130_fd_sc_hd__clkdlybuf4s25_1 0.44 sky130_fd_sc_hd__clkdlybuf4s18_1 0.32 sky130_fd_sc_hd__clkbuf_2 0.15}
