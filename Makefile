@@ -214,8 +214,8 @@ SCAN_NETLIST ?= $(BUILD)/$(SCAN_STAGE)/$(TOP).v
 own_timing = CHECK_DB=$(CHECK_DB) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SPEF=$(CHECK_SPEF_$(3)) $(5) $(call run_timer,$(1),$(4))
 show_timing = sed -n '/^database /,$$p' $(1) | grep -v '^\['; grep -q -E '^[A-Z]+ (PASS|FAIL|NOT MEASURED)' $(1) || tail -5 $(1)
 
-checks: scan-flush reset-x clock-trees gray
-checks-test: scan-flush-test reset-x-test clock-trees-test gray-test
+checks: scan-flush reset-x clock-trees gray cell-count
+checks-test: scan-flush-test reset-x-test clock-trees-test gray-test cell-count-test
 
 scan-flush: $(SCAN_STAGE)
 	mkdir -p $(CHECKS)/scan

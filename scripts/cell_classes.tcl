@@ -274,3 +274,13 @@ close $channel
 
 puts [exec cat $table]
 puts "CELL CLASSES: $instances instances in [llength $all_classes] classes, written to $table"
+
+# LIMIT
+if {[info exists ::env(CELL_LIMIT)] && $::env(CELL_LIMIT) ne ""} {
+    set standard [lindex [figures [concat $logic_rows $added_rows]] 1]
+    if {$standard > $::env(CELL_LIMIT)} {
+        puts "CELL COUNT FAIL: $standard standard cells in the layout, taps and fill aside, over the limit of $::env(CELL_LIMIT)"
+        exit 1
+    }
+    puts "CELL COUNT PASS: $standard standard cells in the layout, taps and fill aside, within $::env(CELL_LIMIT)"
+}
