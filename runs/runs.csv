@@ -17,3 +17,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 15_scan_clock_entry,2026-12-20,dd92a3b,clock trees (flow extraction after the ECO stage),0.553,0.000,0.123,,,,,"scan_clk latest 3.062 ns and skew 0.294 ns with the pin straight into the core mux (run 14 build: 3.197); mux copies below the trunk 3.708 ns and a trunk of 16 lines 3.410 ns, both dropped"
 16_release_signoff,2026-12-20,dd92a3b,sign-off (full),0.699,0.000,0.114,0,0,676473,46223,"make signoff --record from a clean clone; SIGNOFF PASS (29 checks, die-area goal met); own checks pass but scan_clk insertion 3.298 ns over 3.0 (core_clk 3.375 ns within 3.5); 63,389 cells in the layout"
 17_release_run,2026-12-20,78810ad (build of dd92a3b),sign-off (full; --release),0.699,0.000,0.114,0,0,676473,46223,"signoff run --release on run 16's build: SIGNOFF PASS (30 checks, record within limits, release flag set); the own scan_clk miss (3.298 ns) is not among the command's checks"
+18_setup_repair_causes,2026-12-20,dd92a3b (analysis at fa49b5a),cause table on run 16's routed database,,,,,,,,"10,549 of 13,714 repair buffers from design repair inside timing-driven global placement; 7,163 cells from placement repair_timing; 275 post-tree; none at route"
+19_cell_count_attempts,2026-12-20,dd92a3b + settings,placement,,,,,,,,"price of speed, density 0.60 and 0.80, no kept repair, max_fanout 64, synthesis aim and wire load: 59,284 to 66,002 placed cells against 61,346; none near 52,000; density 0.60 raised core skew to 0.51 ns after routing"
+20_clock_tree_attempts,2026-12-20,dd92a3b + settings,clock trees (flow extraction after the ECO stage),0.172,0.000,0.105,0,0,,,"worst setup is the flow's Gray bound (core_clk +0.56); inverter tree with non-default rule on upper levels, mux2_8 on all clock muxes, core delay aimed at the result stream: scan_clk 3.046 ns against 3.062, core_clk 3.126 against 3.139; shorter stages, sharper slews, clusters, feed pitch and denser placement slower"
