@@ -69,9 +69,10 @@ First review
      - serious
      - Core and scan clocks enter mid-south, core tree about 2.8 ns, balancing delay on the scan feeds of the other
        trees; the SRAM clock pins leave the core tree for lines of their own (run 12); scan_clk enters the core mux
-       from its pin with no buffer (run 15).
+       from its pin with no buffer (run 15); inverter trees with a non-default rule on the upper levels, and the
+       core_clk delay aimed at the result stream (run 20).
      - own check clock-trees in both modes at ss and ff on sign-off parasitics; scan_clk's insertion still over its
-       limit (3.30 ns in run 16), and two other tree structures were slower (run 15)
+       limit (3.28 ns in run 21), and the other tree structures and settings tried were slower (runs 15 and 20)
    * - R10
      - Two radix-2 divisions take 96 cycles and push the 0.25 ms rotation to 3,124 cycles.
      - minor

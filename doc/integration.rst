@@ -2,8 +2,9 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``trk`` in the SoC. The block is one flat hard macro with its own grid on
-met1, met4 and met5, and its signals stay on met1 to met4. The sign-off command passes on run 16, but the block is not
-signed off, because scan_clk misses its insertion target (see the open items below).
+met1, met4 and met5, and its signals stay on met1 to met4. The sign-off command passes on run 21 (release 1.1), but the block
+is not signed off, because scan_clk misses its insertion target and the layout its cell count (see the open items
+below).
 
 .. include:: integration_tables.rst
    :end-before: .. begin pins
@@ -56,7 +57,7 @@ Clocks
 ------
 
 - core_clk is shared with the navigation processor, whose tree is 3.5 ns. The block's tree is built so that the
-  result-stream registers see core_clk 3.0 to 3.5 ns after the pin (3.20 to 3.35 ns at ss_100C_1v60 in run 16).
+  result-stream registers see core_clk 3.0 to 3.5 ns after the pin (3.16 to 3.26 ns at ss_100C_1v60 in run 21).
 - The four functional clocks are asynchronous to each other and to the block's crossings, which are bounded by
   set_max_delay in the constraints. Do not add clock groups at the SoC level that remove those bounds.
 - In shift mode scan_clk replaces all four functional clocks at their roots, so it reaches every flop, latch and SRAM
@@ -157,13 +158,10 @@ The sign-off keeps the worst path of each endpoint. An output's endpoint is its 
 figure is the worst endpoint whose worst path starts at one of its ports, and the generator fails if our own timer,
 searching from the ports, finds a path more than 10 ps worse.
 
-In run 16 two budgets are close:
-
-- res_ready has 0.936 ns of setup slack at ss_100C_1v60, within 0.24 ns of the worst path of the whole block, because
-  it enables every output register of the result stream. Any delay of res_ready past 4.9 ns comes straight off the
-  block's margin.
-- The register port's inputs have 0.114 ns of hold slack at ff_n40C_1v95, the block's worst hold, so the host side must
-  keep its minimum delay of 0 ns.
+In run 21 one budget is close. res_ready has 0.708 ns of setup slack at ss_100C_1v60, within 0.13 ns of the worst
+path of the whole block, because it enables every output register of the result stream. Any delay of res_ready past
+4.9 ns comes straight off the block's margin. The register port's inputs keep 0.236 ns of hold slack at
+ff_n40C_1v95 with the host's minimum delay of 0 ns.
 
 The lanes use little of their budgets, and in shift mode every port has at least 15 ns of setup slack.
 
@@ -181,7 +179,7 @@ Every flop of the block is a mux-scan flop. The flops are stitched by placement 
 scan_out[n], each domain along a serpentine from west to east, and the order of domains is core, L1, core, L5, core,
 host and core. A chain crosses from one tree to another only through a lockup latch (sky130_fd_sc_hd__dlxtn_1) on the
 launching flop's clock. The latch is transparent while that clock is low, so the bit moves on at the falling edge and
-the next tree gets half a cycle of hold margin. No chain ends on a synchronizer's first stage. In run 16 the chains
+the next tree gets half a cycle of hold margin. No chain ends on a synchronizer's first stage. In run 21 the chains
 held 1,074 or 1,075 flops each, 8,597 in all, with six lockup latches.
 
 Shift mode runs as follows:
@@ -235,14 +233,14 @@ These margins rest on the derates:
 
 - Read data leaves a macro after the falling edge and is captured on the next rising edge by flops beside the macro,
   so the read arc and its wire must fit in half a period. The table gives the slack of the worst read path and the
-  derate at which it would reach zero. In run 16 the slow corner's read arc could be 7.3 times its typical value
+  derate at which it would reach zero. In run 21 the slow corner's read arc could be 5.8 times its typical value
   before the worst read path failed.
-- Setup and hold into the macros rest on the typical check values. In run 16 hold into the macros had 0.200 ns of
+- Setup and hold into the macros rest on the typical check values. In run 21 hold into the macros had 0.211 ns of
   slack at ff_n40C_1v95.
 - The macros' share of power and IR drop rests on their typical view and the 4 mW allowance (see Power).
 - The macros' 0.04 ns slew limit on address and mask pins, which no cell of the kit meets, is replaced by the 0.75 ns
   of the constraints, as the sign-off configuration records with its reason. The worst address slew was 0.70 ns at
-  ss_100C_1v60 in run 14, and run 16's electrical check held every such pin within 0.75 ns.
+  ss_100C_1v60 in run 14, and the electrical checks of runs 16 and 21 held every such pin within 0.75 ns.
 
 .. include:: integration_tables.rst
    :start-after: .. begin sram
@@ -253,12 +251,13 @@ Every figure that passes through a macro, in these notes and in the hand-off tim
 Open items
 ----------
 
-- scan_clk's insertion delay over the four trees in shift mode is 3.30 ns against 3.0 ns (run 16, the clocks table).
+- scan_clk's insertion delay over the four trees in shift mode is 3.28 ns against 3.0 ns (run 21, the clocks table).
   The core tree, balanced over registers that lie at least 2.7 mm from any point of the boundary, takes more than the
-  2.8 ns that the plan left it, and two other structures were slower (run 15). The miss stands on the sign-off's
-  pending list, and ``make signoff`` fails on it. Holding scan_clk to 3.5 ns in shift mode, as core_clk is, would
-  close it.
-- The layout holds 63,389 standard cells against the requirements' about 38,000. The die is fixed at the frozen outline.
+  2.8 ns that the plan left it, and the other structures and tree settings tried were slower (runs 15 and 20). The
+  miss stands on the sign-off's pending list, and ``make signoff`` fails on it. Holding scan_clk to 3.5 ns in shift
+  mode, as core_clk is, would close it.
+- The layout holds 64,388 standard cells against release 1.1's 52,000 and the requirements' about 38,000. The die is
+  fixed at the frozen outline.
 - Capture mode (scan_mode high, scan_en low) is neither timed nor simulated, and the hand-off has no test patterns or
   scan definition file.
 - The loop gains that the testbench uses lose lock on some L5 channels across 10 s gaps in the model itself, so tracking
@@ -315,9 +314,9 @@ reference pin that was chosen into every port budget and the corner's derates in
 of each file name the run and the corner.
 
 The reference register differs between the corners, because each corner's mean arrival lies nearest another register.
-In run 16 core_clk and scan_clk got a different register at each of the three corners and host_clk two, so each file
+In run 21 core_clk, host_clk and scan_clk each got a different register at each of the three corners, so each file
 must be used at its own corner only. Sign-off's own sessions chose other registers at some corners, less than 1 ps
-apart in arrival, and with its choices no port slack moved by more than 0.8 ps.
+apart in arrival, and with its choices no port slack moved by more than 0.8 ps (run 16).
 
 We check three things before the files leave:
 
@@ -338,5 +337,5 @@ We check three things before the files leave:
   database, the corner's Liberty and SPEF and the hand-off SDC, and stops if anything sources the sign-off
   installation. A second session reads the committed SDC as sign-off does. An error, or a constraint that matches
   nothing, fails the check. The worst setup and hold slack of the block, and from or to each data port, must agree
-  within 5 ps. In run 16 no figure differed by as much as 0.1 ps (284 figures in func and 290 in shift at each
-  corner).
+  within 5 ps. In runs 16 and 21 no figure differed by as much as 0.1 ps (284 figures in func and 290 in
+  shift at each corner).

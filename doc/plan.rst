@@ -386,11 +386,11 @@ Size
 ----
 
 The first estimate was about 38,000 cells. At TAPS 6, the smallest setting, synthesis gives 46,223 cells and the routed
-layout holds 63,389 standard cells, taps and fill aside (run 16, ``make cell-classes``). The context engine, with its
+layout holds 64,388 standard cells, taps and fill aside (run 21, ``make cell-classes``). The context engine, with its
 shared multiplier, divider and CORDIC, is two fifths of the logic, and the code generators and the correlator each
 about a seventh.
 
-.. list-table:: Cells by unit and by layout step (run 16)
+.. list-table:: Cells by unit and by layout step (run 21)
    :header-rows: 1
 
    * - Unit or step
@@ -398,52 +398,60 @@ about a seventh.
      - In the layout
    * - Context engine (u_engine)
      - 20,309
-     - 18,150
+     - 17,624
    * - Code generators (u_code_gen)
      - 6,522
-     - 6,088
+     - 6,162
    * - Correlator (u_correlator)
      - 6,395
-     - 6,083
+     - 6,097
    * - Carrier and code NCOs (u_nco)
      - 4,090
-     - 3,749
+     - 3,760
    * - Capture (u_capture)
      - 1,904
-     - 1,856
+     - 1,854
    * - Result stream (u_result)
      - 1,447
-     - 1,379
+     - 1,420
    * - Scheduler (u_scheduler)
      - 1,306
-     - 1,246
+     - 1,268
    * - Lane front ends and FIFOs, rings, reader, host port, clock muxes, reset synchronizers
      - 1,708
-     - 1,707
+     - 1,706
    * - Logic that synthesis flattened into the top level
      - 2,540
-     - 2,408
+     - 2,426
    * - Setup repair: buffers, and gates rebuilt or cloned
      -
-     - 17,987
+     - 19,354
    * - Slew, load, fanout and length repair, port buffers
      -
-     - 1,294
+     - 1,318
    * - Clock trees, macro clock lines and feeds
      -
-     - 761
+     - 741
    * - Hold buffers, antenna cells, tie cells, lockup latches
      - 2
-     - 681
+     - 658
    * - Total
      - 46,223
-     - 63,389
+     - 64,388
 
-Layout adds 17,166 cells. Almost all of it is setup repair at ss_100C_1v60, where a full adder takes about 1.2 ns: the
-timing-driven placement buffers the long nets of the engine's multiplier and the correlator's adder trees, and repair
-rebuilds 4,273 gates. Keeping none of the placement's buffers saved no cells, because the repair after placement then
-added 8,817 of its own (run 15). Repair also resizes and removes synthesis's buffers, so the units hold 3,555 cells
-fewer than synthesis gave them.
+Layout adds 18,165 cells, almost all of them in repair at ss_100C_1v60, where a full adder takes about 1.2 ns. In
+release 1.0 (run 18) the design repair inside the timing-driven global placement inserted 10,549 buffers while the
+cells were still heaped, on nets over 300 um and nets wider than the fanout limit of 24, and the placement stage's
+setup repair rebuilt 4,273 gates and inserted 2,890 buffers, mostly in the deep cones of the engine's update pipeline,
+its multiplier, the NCOs and the correlator's adder trees. Repair also resizes and removes synthesis's buffers, so the
+units hold 3,906 cells fewer than synthesis gave them (run 21).
+
+Release 1.1 aims at 52,000 standard cells in the layout, about the synthesized cells plus 12%, and ``make cell-count``
+judges it. No placement or synthesis setting came near (run 19): where global placement keeps none of its repair, the
+placement stage's own repair finds some 4,300 nets over the slew, capacitance and fanout limits, most of them longer
+than 150 um and two thirds of them driven by size-1 cells, and buffers them. A denser placement saved about 1,400
+cells but left the core tree's skew at 0.5 ns after routing. The target stays open with the measured figure in the
+README.
 
 Floorplan
 ---------
@@ -490,21 +498,26 @@ The tree builder balances the scan_clk inputs of the four muxes through one shar
 every tree in shift mode (run 07). The flow therefore removes that chain after building the trees and draws the feeds
 itself: the core mux sits between the core_clk and scan_clk pins and takes scan_clk straight from its pin (a buffer
 there cost 0.24 ns, run 15), and the l1, l5 and host muxes get a line of large
-clock buffers with delay cells at the mux end, added until each tree's mean arrival in shift mode matches the core
-tree's. A delay ahead of the core mux on core_clk brings the result-stream registers toward the neighbours' trees
-without lengthening scan_clk.
+clock buffers with delay cells at the mux end, added until each tree's mean arrival in shift mode matches the latest
+tree's. Delay cells ahead of the core mux on core_clk bring the earliest of the 40 result-stream registers to 2.85 ns
+on placement estimates, which sign-off reads about 0.28 ns later, without lengthening scan_clk.
 
 The tree builder also balances every sink to the latest one, and the 18 SRAM clock pins lie at the core's edges, up to
 3.4 mm from the core mux against 2.7 mm for the farthest register. The flow therefore builds the core tree for the
 registers alone and drives each SRAM clock pin from the tree's root cell by its own line of inverters, at most 800 um
 a stage and as many as keep the clock's polarity, with delay cells ahead of the line's last inverter until the pin
-meets the registers' mean arrival (run 12). The registers' tree itself, nine levels below the mux, is what the tree
-builder reaches with any of its settings, and a balanced tree over the registers' 2.7 mm reach at ss, with the mux and
-the port buffer ahead of it, lands above the 2.8 ns planned here: the measured insertion delays are in the README.
-Two other structures were slower on the flow's extraction (run 15): copies of the core mux at the tree's fourth level
-fed by lines of their own from the scan_clk pin, and a trunk of separate lines to 16 groups of registers with local
-trees. No point of the boundary shortens the registers' reach from the pins, so scan_clk's 3.0 ns needs a decision
-above the block (3.5 ns for scan_clk as for core_clk, or another test clock entry).
+meets the registers' mean arrival (run 12).
+
+The trees are built of clkinv_8, clkinv_16 and clkbuf_16 alone, with a non-default rule of double width and spacing
+on the upper half of their levels, and all four clock muxes are mux2_8 (run 20). At ss_100C_1v60 each level costs
+about 0.3 ns in its cell alone, so shorter stages and sharper edges only add levels. A balanced tree over the
+registers' 2.7 mm reach, with the mux ahead of it, still lands above the 2.8 ns planned here: the measured insertion
+delays are in the README. Two other structures were slower on the flow's extraction (run 15): copies of the core mux
+at the tree's fourth level fed by lines of their own from the scan_clk pin, and a trunk of separate lines to 16 groups
+of registers with local trees. A denser placement cannot move the registers that serve the macros, and raised the
+tree's skew after routing (run 20). No point of the boundary shortens the registers' reach from the pins, so
+scan_clk's 3.0 ns needs a decision above the block (3.5 ns for scan_clk as for core_clk, or another test clock
+entry).
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +537,12 @@ above the block (3.5 ns for scan_clk as for core_clk, or another test clock entr
 
 Each Gray pointer bit is launched from a flop with no logic before its first synchronizer stage. Its bit-to-bit spread at
 that stage must stay within 1.0 ns and its launch-to-capture delay within 10 ns, from extracted parasitics at the slow and
-fast corners.
+fast corners. The constraints bound every lane crossing by 6.0 ns, which would allow a spread of several ns, and hold
+repair in shift mode, where both ends of a pointer bit share scan_clk, once put a 1.23 ns delay gate on one bit
+(run 16). The flow therefore holds the data path of each bit to its first stage to 2.0 ns at every functional scene
+of placement, repair and routing, setup time included (``bound_gray_pointers`` in ``flow/settings.tcl``). With a
+setup time of about 0.64 ns and a clock-to-output of about 0.6 ns at ss_100C_1v60, the bits of one pointer then
+arrive within about 0.8 ns of each other, plus the few picoseconds between their launch flops' clocks.
 
 Test
 ----

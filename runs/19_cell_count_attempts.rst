@@ -127,9 +127,12 @@ and added its own cells, so every build came out larger.
 Conclusion
 ----------
 
-No placement or synthesis setting came within 7,000 cells of the target. The repair answers the slew and capacitance
-limits of some 5,000 nets at ss_100C_1v60 and the engine's deep cones, and neither changed much with the spread of the
-placement. We did not look at which drivers the violating nets have.
+No placement or synthesis setting came within 7,000 cells of the target. The repair answers the slew, capacitance and
+fanout limits of some 4,300 nets at ss_100C_1v60 and the engine's deep cones, and neither changed much with the spread
+of the placement. After a global placement at density 0.45 that keeps none of its repair, 4,285 nets break a slew,
+capacitance or fanout limit: 2,024 of them span over 400 um and 1,341 between 150 and 400 um (half-perimeter), 563
+have more than 24 sinks, and 2,850 are driven by size-1 cells. The repair is therefore answering long nets from small
+drivers across a die that the nine macros span, more than a loose placement.
 
 The scan enable's tree, 866 cells in run 16 and held constant by both constraint files, was kept out of global
 placement's repair in one build at density 0.60. The clock tree stage's repair then built 774 buffers for its 8,597
