@@ -21,3 +21,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 19_cell_count_attempts,2026-12-20,dd92a3b + settings,placement,,,,,,,,"price of speed, density 0.60 and 0.80, no kept repair, max_fanout 64, synthesis aim and wire load: 59,284 to 66,002 placed cells against 61,346; none near 52,000; density 0.60 raised core skew to 0.51 ns after routing"
 20_clock_tree_attempts,2026-12-20,dd92a3b + settings,clock trees (flow extraction after the ECO stage),0.172,0.000,0.105,0,0,,,"worst setup is the flow's Gray bound (core_clk +0.56); inverter tree with non-default rule on upper levels, mux2_8 on all clock muxes, core delay aimed at the result stream: scan_clk 3.046 ns against 3.062, core_clk 3.126 against 3.139; shorter stages, sharper slews, clusters, feed pitch and denser placement slower"
 21_release_1_1_signoff,2026-12-20,5b16e9a,sign-off (full),0.582,0.000,0.093,0,0,674718,46223,"make signoff --record from a clean clone; SIGNOFF PASS (29 checks, die-area goal met); own checks pass but scan_clk 3.278 ns over 3.0 and 64,388 layout cells over 52,000; Gray spread at most 0.145 ns"
+22_release_1_1_run,2026-12-20,3b72e09 (build of 5b16e9a),sign-off (full; --release),0.582,0.000,0.093,0,0,674718,46223,"signoff run --release on run 21's build: SIGNOFF PASS (30 checks, record within limits, release flag set); the own scan_clk (3.278 ns) and cell count (64,388) misses are not among the command's checks"
