@@ -70,9 +70,9 @@ Runs 16 and 21
    * - Setup repair buffers and rebuilt gates
      - 13,714 and 4,273
      - 14,252 and 5,102
-   * - Standard cell area (um2)
-     - 676,473
-     - 674,718
+   * - Cell area (um2): standard cells, SRAM macros
+     - 676,473, 2,373,194
+     - 674,718, 2,373,194
    * - Power on the workload, ss (mW): logic, SRAM macros, total
      - 41.00, 74.07, 115.07
      - 40.75, 74.07, 114.82
