@@ -63,6 +63,27 @@ lassign [[$block findBTerm core_clk] getFirstPinLocation] found core_x
 lassign [[$block findBTerm scan_clk] getFirstPinLocation] found scan_x
 $core_mux setLocation [expr {($core_x + $scan_x) / 2}] [expr {[[$block getCoreArea] yMin] + 2720}]
 
+# The l1, l5 and host muxes sit at the mean position of the registers that they clock, where their trees are rooted,
+# so that the scan_clk line ends there and the mux drives no trunk. Placed by the placer beside their clock pins, the
+# lane muxes sat at a corner of their fence and drove 0.14 pF (run 23).
+foreach domain {l1 l5 host} {
+    set mux [$block findInst u_${domain}_clk_mux.u_mux]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {!$count} {
+        error "cts: the $domain mux clocks no register"
+    }
+    $mux setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+}
+
 # MACRO CLOCK PINS
 # The nine macros' clock pins lie at the core's far edges, up to 3.4 mm from the root. Left in the tree, they set the
 # latency that the tree builder balances every register to, about 0.4 ns more than the registers alone need. They
@@ -81,6 +102,34 @@ puts "cts: [llength $macro_clock_pins] macro clock pins held out of the core tre
 detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr half -no_gate_clones -buf_list $cts_cells
+
+# A tree whose mux lies in a fence joins the fence, since the tree builder's cells join no placement region and an
+# exclusive fence would keep them outside, around the registers that they clock.
+proc join_tree_region {net region} {
+    set joined 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [$inst getRegion] ne "NULL"} continue
+        if {[regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} {
+            $region addInst $inst
+            incr joined
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    incr joined [join_tree_region [$output getNet] $region]
+                }
+            }
+        }
+    }
+    return $joined
+}
+foreach domain {l1 l5 host} {
+    set mux [$block findInst u_${domain}_clk_mux.u_mux]
+    set region [$mux getRegion]
+    if {$region ne "NULL"} {
+        puts "cts: [join_tree_region [[$mux findITerm X] getNet] $region] cells of the $domain tree joined [$region getName]"
+    }
+}
+detailed_placement
 estimate_parasitics -placement
 set register_mean [mean [sink_latencies func_slow core_clk core 7]]
 set macro_target [expr {$register_mean + $macro_line_late}]
@@ -232,7 +281,11 @@ proc feed_cell {master name x y input} {
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $::block ${name}_out]
     $output setSigType CLOCK
-    [$inst findITerm X] connect $output
+    set pin [$inst findITerm X]
+    if {$pin eq "NULL"} {
+        set pin [$inst findITerm Y]
+    }
+    $pin connect $output
     lappend ::feed_names $name
     return $output
 }
@@ -241,21 +294,47 @@ set feed_names {}
 lassign [$scan_port getFirstPinLocation] found port_x port_y
 set root_x [expr {$port_x / double($dbu)}]
 set root_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 2.0}]
-set root [feed_cell $feed_buffer scan_feed_root $root_x $root_y $scan_net]
+set root [feed_cell $feed_root_cell scan_feed_root $root_x $root_y $scan_net]
 [dict get $mux_pins core] connect $scan_net
 
-# Each line runs up from the root, then along the band to its mux, with a buffer every feed_pitch.
-set line_end {}
+# Each line runs up from the root, then along the band to its muxes, with an even number of inverters, each in the
+# middle of its share of the line, so that the root and the last inverter drive half a share. Muxes within
+# feed_share_distance of each other, such as the two lanes' beside their fence, share one line to their mean position,
+# which halves the root's load. A line of clkbuf_16 every 800 um took about 0.4 ns a stage at ss_100C_1v60 and put the
+# fenced lane trees 0.7 ns behind the core tree in shift mode (run 23). The root stays a buffer, whose small input loads
+# the scan_clk pin, which drives the core mux too, less than an inverter of the same size.
+set groups {}
 foreach domain {l1 l5 host} {
-    set pin [dict get $mux_pins $domain]
-    lassign [[$pin getInst] getLocation] mux_x mux_y
-    set mux_x [expr {$mux_x / double($dbu)}]
-    set mux_y [expr {$mux_y / double($dbu)}]
+    lassign [[[dict get $mux_pins $domain] getInst] getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    dict set mux_at $domain [list $x $y]
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] members group_x group_y
+        if {abs($group_x - $x) + abs($group_y - $y) <= $feed_share_distance} {
+            set count [llength $members]
+            lset groups $index [list [concat $members $domain] [expr {($group_x * $count + $x) / ($count + 1)}] \
+                [expr {($group_y * $count + $y) / ($count + 1)}]]
+            set joined 1
+            break
+        }
+    }
+    if {!$joined} {
+        lappend groups [list $domain $x $y]
+    }
+}
+set line_end {}
+foreach group $groups {
+    lassign $group members mux_x mux_y
     set length [expr {abs($mux_y - $root_y) + abs($mux_x - $root_x)}]
     set count [expr {max(1, int(ceil($length / $feed_pitch)))}]
+    if {$count % 2} {
+        incr count
+    }
     set net $root
     for {set index 1} {$index <= $count} {incr index} {
-        set along [expr {$length * $index / $count}]
+        set along [expr {$length * ($index - 0.5) / $count}]
         set rise [expr {abs($mux_y - $root_y)}]
         if {$along <= $rise} {
             set x $root_x
@@ -264,29 +343,31 @@ foreach domain {l1 l5 host} {
             set x [expr {$root_x + ($mux_x > $root_x ? 1 : -1) * ($along - $rise)}]
             set y $mux_y
         }
-        set net [feed_cell $feed_buffer scan_feed_${domain}_$index $x $y $net]
+        set net [feed_cell $feed_inverter scan_feed_[join $members _]_$index $x $y $net]
     }
-    $pin connect $net
-    dict set line_end $domain [list $net $mux_x $mux_y 0]
+    foreach domain $members {
+        [dict get $mux_pins $domain] connect $net
+        dict set line_end $domain [list $net {*}[dict get $mux_at $domain] 0]
+    }
+    puts [format "cts: the scan_clk line to the %s mux is %.0f um long, %d inverters" [join $members " and "] $length $count]
 }
 
 # DELAY CELLS
-# Cells are added at the mux end of each line, the largest that fits the remaining gap, until every domain's mean
-# arrival in shift mode lies within feed_tolerance of the latest one.
-lassign [[[dict get $mux_pins core] getInst] getLocation] mux_x mux_y
-dict set line_end core [list [[dict get $mux_pins core] getNet] [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}] 0]
+# The core tree sets scan_clk's insertion delay, so it takes no delay itself. Cells are added at the mux end of the
+# l1, l5 and host lines, the largest whose nominal delay fits feed_delay_share of the gap to the core tree's mean
+# arrival in shift mode, since at a line's end they took up to a fifth more than nominal, until no cell fits. Balanced
+# to the latest tree's mean instead, a delay cell's overshoot on a small tree, or a small tree later than the core,
+# raised every tree (run 23).
+estimate_parasitics -placement
+set target [mean [sink_latencies shift_slow scan_clk core 25]]
+puts [format "cts: the core tree's mean arrival in shift mode is %.3f ns" $target]
 for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
-    set arrival {}
-    foreach domain {core l1 l5 host} {
-        dict set arrival $domain [mean [sink_latencies shift_slow scan_clk $domain [expr {$domain eq "core" ? 25 : 5}]]]
-    }
-    set target [tcl::mathfunc::max {*}[dict values $arrival]]
     set added 0
-    foreach domain {core l1 l5 host} {
-        set gap [expr {$target - [dict get $arrival $domain]}]
-        puts [format "cts: round %d, %s is %.3f ns ahead of the latest tree" $round $domain $gap]
-        set master [delay_cell_for $delay_cells $gap $feed_tolerance]
+    foreach domain {l1 l5 host} {
+        set gap [expr {$target - [mean [sink_latencies shift_slow scan_clk $domain 5]]}]
+        puts [format "cts: round %d, %s is %.3f ns ahead of the core tree" $round $domain $gap]
+        set master [delay_cell_for $delay_cells [expr {$feed_delay_share * $gap}] $feed_tolerance]
         if {$master eq ""} continue
         lassign [dict get $line_end $domain] net mux_x mux_y count
         set pin [dict get $mux_pins $domain]

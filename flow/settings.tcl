@@ -138,9 +138,12 @@ set macro_line_first sky130_fd_sc_hd__clkinv_8
 set macro_line_pitch 800.0          ;# longest run of one inverter on a macro clock line
 set macro_line_late 0.0             ;# macro clock pins' aim against the core registers' mean arrival at the tree
 set macro_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 1.2 sky130_fd_sc_hd__clkdlybuf4s25_1 0.9 sky130_fd_sc_hd__clkdlybuf4s18_1 0.77 sky130_fd_sc_hd__clkbuf_2 0.45 sky130_fd_sc_hd__buf_4 0.35 sky130_fd_sc_hd__buf_8 0.27}   ;# into a line's last inverter, at ss
-set feed_buffer sky130_fd_sc_hd__clkbuf_16
+set feed_root_cell sky130_fd_sc_hd__clkbuf_16
+set feed_inverter sky130_fd_sc_hd__clkinv_16
 set clock_mux_cell sky130_fd_sc_hd__mux2_8
-set feed_pitch 800.0
+set feed_pitch 700.0               ;# longest run of one inverter on a scan_clk line
+set feed_share_distance 200.0
+set feed_delay_share 0.8
 set feed_tolerance 0.06
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.78 sky130_fd_sc_hd__clkdlybuf4s25_1 0.44 sky130_fd_sc_hd__clkdlybuf4s18_1 0.32 sky130_fd_sc_hd__clkbuf_2 0.15}
 set port_buffer sky130_fd_sc_hd__buf_4
