@@ -112,21 +112,22 @@ foreach inst [lrange $ring_l5 0 3] {
     set x [expr {[place_at $inst $x [expr {$core_top - $ring_height}] R0] + $ring_width + $macro_spacing}]
 }
 
-# South row: L1 banks 0 and 1 from the west, then L5 bank 4, port 0 facing north.
-place_at [lindex $ring_l1 0] $core_left $core_bottom MX
-set x [expr {$core_left + $ring_width + $macro_spacing}]
-set x [place_at [lindex $ring_l1 1] $x $core_bottom MX]
-
-# The clock channel between L1 bank 1 and L5 bank 4 is centred on the die, so the core tree is rooted at its middle.
-set channel_left [expr {$x + $ring_width}]
-set channel_right [expr {max($channel_left + $macro_spacing, $die_width - $channel_left)}]
-set channel_right [expr {min($channel_right, $core_right - $ring_width)}]
-place_at [lindex $ring_l5 4] $channel_right $core_bottom MX
-
-# Context RAMs side by side in the east third of the logic band, centred between the rows.
+# L1 bank 0 in the south-west corner, port 0 facing north, and L5 bank 4 in the south-east corner. The gate between
+# them opens the band onto the south edge, where the clock pins enter straight into the logic.
 set band_bottom [expr {$core_bottom + $ring_height}]
 set band_top [expr {$core_top - $ring_height}]
-set context_y [on_pin_grid [expr {($band_bottom + $band_top - $context_height) / 2}]]
+place_at [lindex $ring_l1 0] $core_left $core_bottom MX
+set channel_left [expr {$core_left + $ring_width}]
+set channel_right [place_at [lindex $ring_l5 4] [expr {$core_right - $ring_width}] $core_bottom MX]
+set gate_centre [expr {($channel_left + $macro_spacing + $channel_right) / 2}]
+
+# L1 bank 1 at the west edge above the lane channel, port 0 facing south into it, across from bank 0.
+set l1_upper_y [on_pin_grid [expr {$band_bottom + $lane_channel}]]
+place_at [lindex $ring_l1 1] $core_left $l1_upper_y R0
+
+# Context RAMs side by side in the east third of the logic band, low in it beside the gate, where the engine gathers
+# round them and the clock pins.
+set context_y [on_pin_grid [expr {$band_bottom + $context_rise}]]
 set x [expr {$core_right - $context_east_room - 2 * $context_width - $context_spacing}]
 foreach inst $contexts {
     set x [expr {[place_at $inst $x $context_y R0] + $context_width + $context_spacing}]
@@ -171,12 +172,9 @@ proc block_between {left right y1 y2} {
 }
 
 set north_mouth [expr {$core_top - $ring_height - $channel_mouth}]
-set south_mouth [expr {$core_bottom + $ring_height + $channel_mouth}]
 foreach left [lrange $ring_l5 0 2] right [lrange $ring_l5 1 3] {
     block_between $left $right $north_mouth $core_top
 }
-block_between [lindex $ring_l1 0] [lindex $ring_l1 1] $core_bottom $south_mouth
-block_between [lindex $ring_l1 1] [lindex $ring_l5 4] $core_bottom $south_mouth
 block_between [lindex $contexts 0] [lindex $contexts 1] [expr {$context_y - $channel_mouth}] [expr {$context_y + $context_height + $channel_mouth}]
 
 # ROWS AND TAPS
@@ -184,20 +182,45 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_h
 
 # PINS
 set band_low [expr {$band_bottom + $macro_halo}]
-set band_high [expr {$band_top - $macro_halo}]
 set west_pins {l1_clk l1_rst_n l1_epoch l1_data[0] l1_data[1] l5_clk l5_rst_n l5_epoch l5_data[0] l5_data[1]}
 set east_pins [concat host_clk host_rst_n host_req host_we host_ack res_valid res_ready res_last \
     [lmap bit [lsort -dictionary [lmap port [[ord::get_db_block] getBTerms] { $port getName }]] {
         if {[regexp {^(host_addr|host_wdata|host_rdata|res_data)\[} $bit]} { set bit } else continue
     }]]
-# The scan pins and core_rst_n join core_clk and scan_clk in the south channel, by the roots of the core tree
-# and of the reset and scan enable trees that they feed.
+# The lane pins sit low on the west edge beside the lane fence, and the result stream and register port low on the east
+# edge, level with the logic. The clock, reset and scan pins sit together in the middle of the gate, by the roots of
+# the core tree and of the reset and scan enable trees that they feed.
 set south_pins [concat core_clk scan_clk core_rst_n scan_mode scan_en \
     [lmap index {0 1 2 3 4 5 6 7} { format {scan_in[%d]} $index }] [lmap index {0 1 2 3 4 5 6 7} { format {scan_out[%d]} $index }]]
-set_io_pin_constraint -pin_names $west_pins -region left:[format %.2f $band_low]-[format %.2f $band_high]
-set_io_pin_constraint -pin_names $east_pins -region right:[format %.2f $band_low]-[format %.2f $band_high]
+set_io_pin_constraint -pin_names $west_pins -region left:[format %.2f $band_low]-[format %.2f [expr {$band_low + $west_pin_span}]]
+set_io_pin_constraint -pin_names $east_pins -region right:[format %.2f $band_low]-[format %.2f [expr {$band_low + $east_pin_span}]]
 set_io_pin_constraint -pin_names $south_pins \
-    -region bottom:[format %.2f [expr {$channel_left + $macro_halo}]]-[format %.2f [expr {$channel_right - $macro_halo}]]
+    -region bottom:[format %.2f [expr {$gate_centre - $south_pin_span / 2}]]-[format %.2f [expr {$gate_centre + $south_pin_span / 2}]]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# LANE FENCE
+# The registers of the two lane clocks and the lanes' clock muxes stay in one fence in the lane channel between the
+# L1 banks, level with the lane pins and beside the logic. Their trees then span the fence alone. The FIFOs' read sides
+# and capture run on core_clk and are left to the placer, since at the west edge they would widen the core tree.
+set fence_left [expr {$core_left + $lane_fence_offset}]
+set fence_bottom [expr {$band_low + 5}]
+set fence_box [list $fence_left $fence_bottom [expr {$fence_left + $lane_fence_width}] [expr {$fence_bottom + $lane_fence_height}]]
+set fence [odb::dbRegion_create $block lane_fence]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence {*}[lmap value $fence_box { expr {round($value * $dbu)} }]
+set fenced 0
+foreach domain {l1 l5} {
+    set net [[[$block findInst u_${domain}_clk_mux.u_mux] findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $fence addInst [$iterm getInst]
+            incr fenced
+        }
+    }
+}
+foreach domain {l1 l5} {
+    $fence addInst [$block findInst u_${domain}_clk_mux.u_mux]
+}
+puts "floorplan: $fenced lane registers and the two lane clock muxes fenced in the lane channel"
 
 save_stage floorplan

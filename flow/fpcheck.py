@@ -77,7 +77,13 @@ def read_def(path):
             pins.setdefault(name, []).append((layers[0], float(place.group(1)) / units, float(place.group(2)) / units))
     blockages = [[float(value) / units for value in box] for box in
                  re.findall(r"- PLACEMENT \+ SOFT\s+RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
-    return text, units, die, components, pins, blockages
+    regions = {name: [float(value) / units for value in box] for name, *box in
+               re.findall(r"^\s*- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ TYPE FENCE", text, re.M)}
+    members = {}
+    for name, master, x, y, region in re.findall(
+            r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) \S+ \+ REGION (\S+) ;", text, re.M):
+        members.setdefault(region, []).append((name, master, float(x) / units, float(y) / units))
+    return text, units, die, components, pins, blockages, regions, members
 
 
 def box_of(component):
@@ -89,7 +95,7 @@ def box_of(component):
 
 
 # FLOORPLAN
-text, units, die, components, pins, blockages = read_def(floorplan_def)
+text, units, die, components, pins, blockages, regions, members = read_def(floorplan_def)
 core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
 core_area = (core[2] - core[0]) * (core[3] - core[1])
 used = sum(sizes[master][0] * sizes[master][1] for master, *_ in components.values() if master != tap_cell)
@@ -99,7 +105,7 @@ aspect = (die[2] - die[0]) / (die[3] - die[1])
 check("aspect", abs(aspect - die_aspect) <= 0.005, f"die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, width over height {aspect:.3f}")
 
 # PLACED DESIGN
-text, units, die, components, pins, blockages = read_def(placed_def)
+text, units, die, components, pins, blockages, regions, members = read_def(placed_def)
 macros = {name: value for name, value in components.items() if value[0].startswith("sky130_sram_")}
 check("macros", len(macros) == 9, f"{len(macros)} SRAM macros placed")
 
@@ -113,13 +119,19 @@ ring_l1 = bank_order("u_ring_l1")
 ring_l5 = bank_order("u_ring_l5")
 contexts = sorted(name for name in macros if "1kbyte" in macros[name][0])
 north = ring_l5[:4]
-south = ring_l1 + ring_l5[4:]
+corners = ring_l1[:1] + ring_l5[4:]
 for name in north:
     good = macros[name][3] in ("N", "FN") and abs(box_of(macros[name])[3] - core[3]) < 0.01
     check(f"orientation {name}", good, f"{macros[name][3]}, top at {box_of(macros[name])[3]:.2f}: north row, port 0 facing south, flush with the core top")
-for name in south:
-    good = macros[name][3] in ("FS", "S") and abs(box_of(macros[name])[1] - core[1]) < 0.01
-    check(f"orientation {name}", good, f"{macros[name][3]}, bottom at {box_of(macros[name])[1]:.2f}: south row, port 0 facing north, flush with the core bottom")
+for name, side in zip(corners, (0, 2)):
+    box = box_of(macros[name])
+    good = macros[name][3] in ("FS", "S") and abs(box[1] - core[1]) < 0.01 and abs(box[side] - core[side]) < 0.01
+    check(f"orientation {name}", good, f"{macros[name][3]}, bottom at {box[1]:.2f}: south corner, port 0 facing north, flush with the core bottom and side")
+for name in ring_l1[1:]:
+    box = box_of(macros[name])
+    across = box_of(macros[ring_l1[0]])
+    good = macros[name][3] == "N" and abs(box[0] - core[0]) < 0.01 and box[1] > across[3]
+    check(f"orientation {name}", good, f"{macros[name][3]}, bottom at {box[1]:.2f}: west edge above L1 bank 0, port 0 facing south into the lane channel")
 for name in contexts:
     box = box_of(macros[name])
     good = macros[name][3] == "N" and box[0] >= core[0] + 2 * (core[2] - core[0]) / 3 - (box[2] - box[0])
@@ -134,7 +146,7 @@ for index, first in enumerate(names):
         gap = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
         if gap < spacing - 0.01:
             check("spacing", False, f"{first} and {second} are {gap:.1f} um apart")
-for row in (north, ring_l1 + ring_l5[4:]):
+for row in (north,):
     for left, right in zip(row, row[1:]):
         a, b = boxes[left], boxes[right]
         covered = any(box[0] <= a[2] + 0.01 and box[2] >= b[0] - 0.01 for box in blockages)
@@ -150,11 +162,23 @@ for name, value in components.items():
             break
 check("halos", intruders == 0, f"{intruders} cells inside the {halo:g} um halo of a macro")
 
+# LANE FENCE
+# Both lanes' registers and clock muxes lie in one fence by the west pins, with the cells that joined it.
+fence = regions.get("lane_fence")
+inside = members.get("lane_fence", [])
+lane_flops = [name for name, master, x, y in inside if re.match(r"u_l[15]_(frontend|fifo)", name) and "__s" in master]
+strays = [name for name, master, x, y in inside
+          if not (fence and fence[0] - 0.01 <= x and fence[1] - 0.01 <= y and x + sizes[master][0] <= fence[2] + 0.01
+                  and y + sizes[master][1] <= fence[3] + 0.01)]
+check("lane fence", fence is not None and len(lane_flops) >= 2 * 300 and not strays,
+      f"{len(inside)} cells in it, {len(lane_flops)} of them lane scan flops, {len(strays)} outside its box"
+      + (f" ({' '.join(strays[:4])})" if strays else ""))
+
 # PIN SIDES
 west = re.compile(r"^(l1_|l5_)")
 east = re.compile(r"^(res_|host_)")
 south_pins = re.compile(r"^(core_clk|scan_clk|core_rst_n|scan_mode|scan_en|scan_in|scan_out)")
-channel = (boxes[ring_l1[1]][2], boxes[ring_l5[4]][0])
+channel = (boxes[ring_l1[0]][2], boxes[ring_l5[4]][0])
 wrong = []
 for name, places in pins.items():
     for layer, x, y in places:

@@ -3,8 +3,8 @@ read_stage floorplan
 run_hook scan
 
 # SCAN FLOPS
-# Every flop becomes the mux-scan cell of the same function and drive. The scan data pins stay open until the
-# chains are stitched by location after global placement.
+# Every flop becomes the mux-scan cell of the same function and drive, in the same placement region. The scan data
+# pins stay open until the chains are stitched by location after global placement.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -17,6 +17,7 @@ foreach inst [$block getInsts] {
         error "scan: no scan cell for $name"
     }
     set instance_name [$inst getName]
+    set region [$inst getRegion]
     set connections {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
@@ -29,6 +30,9 @@ foreach inst [$block getInsts] {
         [$scan_inst findITerm $pin] connect $net
     }
     [$scan_inst findITerm SCE] connect $scan_enable
+    if {$region ne "NULL"} {
+        $region addInst $scan_inst
+    }
     incr swapped
 }
 puts "scan: $swapped flops swapped for scan flops"

@@ -26,6 +26,14 @@ set macro_spacing 60.0
 set macro_halo 20.0
 set channel_mouth 40.0
 set context_east_room 250.0       ;# logic between the context RAMs and the east pins
+set context_rise 200.0            ;# context RAMs' port 0 edge above the band's bottom, across from L5 bank 4
+set lane_channel 340.0            ;# between L1 bank 0's port 0 edge and bank 1's, for the lane fence and the lane pins
+set lane_fence_offset 380.0       ;# lane fence from the core's west edge, at the channel's east end (run 23)
+set lane_fence_width 320.0
+set lane_fence_height 220.0
+set west_pin_span 200.0           ;# lane pins from the band's bottom
+set east_pin_span 400.0           ;# result stream and register port pins from the band's bottom
+set south_pin_span 200.0          ;# clock, reset and scan pins round the gate's middle
 set context_spacing 120.0         ;# vertical routes between the band's halves pass between the context RAMs
 set pin_edge_pitch 6.9            ;# SRAM pin edges 0.8 um above a multiple routed cleanly
 set pin_edge_offset 0.8
@@ -49,7 +57,7 @@ set met5_offset 20.4
 set feed_length_um 10.0
 
 # PLACEMENT
-set place_density 0.45            ;# at 0.55 the logic around the context RAMs overflowed global routing
+set place_density 0.6             ;# the logic gathers round the gate: 0.45 spread it and slowed the core tree by 0.2 ns (run 23)
 set place_seed 1
 set max_fanout 24
 
