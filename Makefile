@@ -262,14 +262,17 @@ clock-trees: $(CHECK_STAGE)
 	    $(call own_timing,scripts/clock_latency.tcl,$(mode),$(corner),$(CHECKS)/clocks_$(mode)_$(corner).log) || status=1; \
 	    $(call show_timing,$(CHECKS)/clocks_$(mode)_$(corner).log);)) exit $$status
 
-# Limits of 0.1 ns, and a delay on one branch of the host tree, must both fail.
+# Limits of 0.1 ns, a delay on one branch of the host tree and a delay on one result-stream register's clock must all
+# fail.
 clock-trees-test: $(CHECK_STAGE)
 	mkdir -p $(CHECKS)
 	! $(call own_timing,scripts/clock_latency.tcl,func,ss_100C_1v60,$(CHECKS)/clocks_tight.log,CHECK_LIMITS=tests/cases/clock_limits_tight.tcl)
 	test $$(grep -c -E '^FAIL (core|l1|l5|host)_clk insertion delay .* over the limit of 0.10 ns' $(CHECKS)/clocks_tight.log) -eq 4
 	! $(call own_timing,scripts/clock_latency.tcl,func,ss_100C_1v60,$(CHECKS)/clocks_branch.log,CHECK_EDIT=tests/cases/clock_branch_delay.tcl)
 	grep -q '^FAIL host_clk skew .* to u_host.u_done_sync.u_stage1/CLK) is over' $(CHECKS)/clocks_branch.log
-	@echo "clock-trees-test: the tight limits and the delayed branch were caught"
+	! $(call own_timing,scripts/clock_latency.tcl,func,ss_100C_1v60,$(CHECKS)/clocks_result.log,CHECK_EDIT=tests/cases/clock_result_delay.tcl)
+	grep -q '^FAIL result-stream register u_result/res_valid.*/CLK sees core_clk at .* outside 3.00 to 3.50 ns' $(CHECKS)/clocks_result.log
+	@echo "clock-trees-test: the tight limits, the delayed branch and the late result-stream register were caught"
 
 gray: $(CHECK_STAGE)
 	mkdir -p $(CHECKS)

@@ -58,6 +58,49 @@ foreach clock $clocks {
     }
 }
 
+# RESULT-STREAM WINDOW
+# The result stream's neighbours see their own trees at 3.0 to 3.5 ns at ss_100C_1v60, so in function mode at that
+# corner every register that launches res_valid, res_last or res_data, or captures res_ready, sees core_clk inside the
+# window. The registers are found through the ports, as the clock tree stage finds them.
+if {$mode eq "func" && $corner eq $result_window_corner} {
+    set result_pins {}
+    foreach pin [concat [get_fanin -to [get_ports {res_valid res_last res_data[*]}] -startpoints_only -flat] \
+            [get_fanout -from [get_ports res_ready] -endpoints_only -flat]] {
+        if {[catch {get_cells -of_objects $pin} inst]} continue
+        lappend result_pins {*}[get_pins -quiet -of_objects $inst -filter "is_register_clock"]
+    }
+    set result_pins [lsort -unique [lmap pin $result_pins { get_full_name $pin }]]
+    lassign $result_window low high
+    if {[llength $result_pins] < $result_registers_min} {
+        fail "[llength $result_pins] result-stream registers found, not at least $result_registers_min"
+    } else {
+        set early {}
+        set late {}
+        foreach pin $result_pins {
+            set latency [get_property [get_pins $pin] arrival_max_rise]
+            if {![string is double -strict $latency]} {
+                fail "core_clk has no arrival at result-stream register $pin"
+                continue
+            }
+            if {$early eq "" || $latency < [lindex $early 0]} {
+                set early [list $latency $pin]
+            }
+            if {$late eq "" || $latency > [lindex $late 0]} {
+                set late [list $latency $pin]
+            }
+            if {$tree_built && ($latency < $low || $latency > $high)} {
+                fail [format "result-stream register %s sees core_clk at %.3f ns, outside %.2f to %.2f ns" $pin $latency $low $high]
+            }
+        }
+        if {$early ne ""} {
+            puts [format "result-stream registers %d, core_clk %.3f to %.3f ns, window %.2f to %.2f ns" \
+                [llength $result_pins] [lindex $early 0] [lindex $late 0] $low $high]
+            puts "  earliest [lindex $early 1]"
+            puts "  latest   [lindex $late 1]"
+        }
+    }
+}
+
 # VERDICT
 if {!$tree_built} {
     puts "CLOCKS NOT MEASURED: mode $mode, corner $corner, the database has no clock tree"
