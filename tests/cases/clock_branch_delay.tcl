@@ -1,5 +1,9 @@
 set block [ord::get_db_block]
-set sink [[$block findInst u_host.u_done_sync.u_stage1] findITerm CLK]
+# A case that sources this file may name another register in delay_sink.
+if {![info exists delay_sink]} {
+    set delay_sink u_host.u_done_sync.u_stage1
+}
+set sink [[$block findInst $delay_sink] findITerm CLK]
 set net [$sink getNet]
 $sink disconnect
 lassign [[$sink getInst] getLocation] x y
