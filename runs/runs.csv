@@ -22,3 +22,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 20_clock_tree_attempts,2026-12-20,dd92a3b + settings,clock trees (flow extraction after the ECO stage),0.172,0.000,0.105,0,0,,,"worst setup is the flow's Gray bound (core_clk +0.56); inverter tree with non-default rule on upper levels, mux2_8 on all clock muxes, core delay aimed at the result stream: scan_clk 3.046 ns against 3.062, core_clk 3.126 against 3.139; shorter stages, sharper slews, clusters, feed pitch and denser placement slower"
 21_release_1_1_signoff,2026-12-20,5b16e9a,sign-off (full),0.582,0.000,0.093,0,0,674718,46223,"make signoff --record from a clean clone; SIGNOFF PASS (29 checks, die-area goal met); own checks pass but scan_clk 3.278 ns over 3.0 and 64,388 layout cells over 52,000; Gray spread at most 0.145 ns"
 22_release_1_1_run,2026-12-20,3b72e09 (build of 5b16e9a),sign-off (full; --release),0.582,0.000,0.093,0,0,674718,46223,"signoff run --release on run 21's build: SIGNOFF PASS (30 checks, record within limits, release flag set); the own scan_clk (3.278 ns) and cell count (64,388) misses are not among the command's checks"
+23_floorplan_candidates,2026-12-21,6a0564f + floorplan changes; clock tree stage of d8aeee6,clock trees (placement estimates) and global route,,,,0,,,"floorplans R, A, B, C, D, F from the data flow: scan_clk 2.821 (R, release 1.1's floorplan) down to 2.573 ns (F: L1 bank 1 at the west edge, south gate, lane fence, density 0.6); 58,184 to 60,812 placed cells; no overflow; inverter scan_clk lines and balancing to the core tree's mean"
+24_floorplan_f_routed,2026-12-21,77218e4,ECO stage (flow extraction),0.182,0.000,0.137,0,0,659759,46223,"floorplan F routed: scan_clk 2.222 to 2.612 ns (release 1.1: 2.706 to 3.046); 59,386 layout cells; worst setup is the flow's Gray bound, core_clk +0.93"
