@@ -38,8 +38,9 @@ integration-tables:
 	        || { tail -5 $(INTEGRATION_LOGS)/interfaces_$(mode)_$(corner).log; exit 1; };))
 	$(call integration_tables,$(INTEGRATION_LOGS),$(INTEGRATION_OUT))
 
-# A DEF without its PINS section, a sign-off folder without the typical corner's SPEF and a clock session that
-# stopped before its verdict must all fail, and none may write the page.
+# A DEF without its PINS section, a sign-off folder without the typical corner's SPEF, a clock session that stopped
+# before its verdict and a port path worse than the sign-off's worst into its endpoint must all fail, and none may write
+# the page.
 INTEGRATION_TEST = $(INTEGRATION_LOGS)_test
 integration-tables-test: INTEGRATION_RUN = test
 integration-tables-test:
@@ -57,6 +58,13 @@ integration-tables-test:
 	    > $(INTEGRATION_TEST)/no_verdict.txt 2>&1
 	grep -q '^FAIL .*/clocks_shift_ss_100C_1v60.log: no verdict' $(INTEGRATION_TEST)/no_verdict.txt
 	test ! -e $(INTEGRATION_TEST)/no_verdict.rst
+	cp -r $(INTEGRATION_TEST)/no_pins $(INTEGRATION_TEST)/port_worse
+	sed -i -f tests/cases/interfaces_port_worse.sed $(INTEGRATION_TEST)/port_worse/interfaces_func_ss_100C_1v60.log
+	! $(call integration_tables,$(INTEGRATION_TEST)/port_worse,$(INTEGRATION_TEST)/port_worse.rst) \
+	    > $(INTEGRATION_TEST)/port_worse.txt 2>&1
+	grep -q '^FAIL func ss_100C_1v60 result_in hold: our session finds -1.000 ns .* worse than the sign-off' \
+	    $(INTEGRATION_TEST)/port_worse.txt
+	test ! -e $(INTEGRATION_TEST)/port_worse.rst
 	ln -s $(abspath $(SIGNOFF_OUT))/report.json $(abspath $(SIGNOFF_OUT))/timing $(INTEGRATION_TEST)/signoff/
 	ln -s $(abspath $(SIGNOFF_OUT))/parasitics/ss_100C_1v60.spef $(abspath $(SIGNOFF_OUT))/parasitics/ff_n40C_1v95.spef \
 	    $(INTEGRATION_TEST)/signoff/parasitics/
@@ -65,4 +73,4 @@ integration-tables-test:
 	    > $(INTEGRATION_TEST)/no_typical.txt 2>&1
 	grep -q '^integration-tables: .*/parasitics/tt_025C_1v80.spef is missing or empty' $(INTEGRATION_TEST)/no_typical.txt
 	test ! -e $(INTEGRATION_TEST)/no_typical.rst
-	@echo "integration-tables-test: the DEF without pins, the missing SPEF and the unfinished session were caught"
+	@echo "integration-tables-test: the DEF without pins, the missing SPEF, the unfinished session and the port path were caught"

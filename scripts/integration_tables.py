@@ -310,6 +310,9 @@ def session_lines(path, mode, corner):
 
 CLOCK_ROW = re.compile(r"^(\w+)\s+(\d+)\s+(\d+)" + r"\s+(-?\d+\.\d+)" * 6 + r"$")
 CLOCK_VERDICT = re.compile(r"^CLOCKS (PASS|FAIL|NOT MEASURED): mode (\w+), corner (\w+)")
+RESULT_ROW = re.compile(r"^result-stream registers (\d+), core_clk (-?\d+\.\d+) to (-?\d+\.\d+) ns, "
+                        r"window (\d+\.\d+) to (\d+\.\d+) ns$")
+result_window = {}
 clock_rows = {}
 for mode in MODES:
     for corner in CORNERS:
@@ -323,6 +326,7 @@ for mode in MODES:
         for line in lines:
             row = CLOCK_ROW.match(line)
             failed = re.match(r"^FAIL (\w+) (insertion delay|skew) ", line)
+            window = RESULT_ROW.match(line)
             ended = CLOCK_VERDICT.match(line)
             if line.startswith("clock ") and line.split()[:3] == ["clock", "sinks", "macros"]:
                 continue
@@ -334,6 +338,10 @@ for mode in MODES:
                                           **dict(zip(("min", "mean", "max", "skew", "limit", "skew_limit"), values)))
             elif failed and failed.group(1) in MODE_CLOCKS[mode]:
                 failures.setdefault(failed.group(1), []).append(failed.group(2).split()[0])
+            elif window and mode == "func":
+                result_window[corner] = [int(window.group(1))] + [float(value) for value in window.groups()[1:]]
+            elif line.startswith("FAIL ") and "result-stream register" in line and mode == "func":
+                failures.setdefault("result window", []).append(line[5:])
             elif ended and ended.group(2) == mode and ended.group(3) == corner and verdict is None:
                 verdict = ended.group(1)
             else:
@@ -349,6 +357,11 @@ for mode in MODES:
                 problem(f"{path}: no figures for {clock}")
                 continue
             rows[clock]["failures"] = failures.get(clock, [])
+        if mode == "func" and corner in result_window:
+            result_window[corner].append(failures.get("result window", []))
+        elif mode == "func" and corner == "ss_100C_1v60":
+            # The clock script judges the result-stream window at this corner (result_window_corner, scripts/limits.tcl).
+            problem(f"{path}: no result-stream window")
         clock_rows[mode, corner] = rows
 
 # INTERFACE SESSIONS
@@ -391,9 +404,13 @@ for mode in MODES:
 
 # SIGN-OFF TIMING
 # The sign-off keeps the worst path of every endpoint. An output's endpoint is its port, so its figure is exact.
-# An input's figure is the worst endpoint whose worst path starts at the port, and our own session checks that no
-# path from the port is worse.
+# An input's figure is the worst endpoint whose worst path starts at the port, and our own session finds the port's
+# worst path. Where the sign-off's worst path into that path's endpoint starts at the port too, the two must agree;
+# where it starts elsewhere, the sign-off has no record of the port's path, so the port's figure is our session's,
+# marked as such, and the sign-off's worst into that endpoint must be no better than it.
 signoff_slack = {}
+signoff_endpoint = {}
+own_figure = set()
 for mode in MODES:
     for corner in CORNERS:
         path = os.path.join(args.signoff, "timing", mode, corner, "sta.tsv")
@@ -412,6 +429,7 @@ for mode in MODES:
                 rows += 1
                 check = "setup" if fields[1] == "max" else "hold"
                 slack, endpoint, startpoint = float(fields[4]), fields[5], fields[6]
+                signoff_endpoint[mode, corner, check, endpoint] = (slack, startpoint)
                 for group, direction, ports, _ in INTERFACES:
                     pin = startpoint if direction == "in" else endpoint
                     if re.fullmatch(ports, pin):
@@ -420,15 +438,33 @@ for mode in MODES:
                             signoff_slack[key] = (slack, startpoint, endpoint)
         if not rows:
             problem(f"{path} has no slack rows")
-        for group, direction, _, _ in INTERFACES:
+        for group, direction, ports, _ in INTERFACES:
             if direction != "in":
                 continue
             for check in ("setup", "hold"):
-                ours = session_slack.get((mode, corner, group, check), (None,))[0]
-                theirs = signoff_slack.get((mode, corner, group, check), (None,))[0]
-                if (ours is None) != (theirs is None) or (ours is not None and ours < theirs - AGREEMENT_NS):
-                    problem(f"{mode} {corner} {group} {check}: our session finds {ns(ours)} ns from the ports, "
-                            f"the sign-off's endpoint record {ns(theirs)} ns")
+                key = (mode, corner, group, check)
+                ours, _, endpoint = session_slack.get(key, (None, None, None))
+                theirs = signoff_slack.get(key, (None,))[0]
+                if ours is None:
+                    if theirs is not None:
+                        problem(f"{mode} {corner} {group} {check}: our session finds no path from the ports, "
+                                f"the sign-off's endpoint record {ns(theirs)} ns")
+                    continue
+                record = signoff_endpoint.get((mode, corner, check, endpoint))
+                if record is None:
+                    problem(f"{mode} {corner} {group} {check}: the sign-off has no record of {endpoint}, where our "
+                            f"session's worst path from the ports ends")
+                elif re.fullmatch(ports, record[1]):
+                    if ours < theirs - AGREEMENT_NS:
+                        problem(f"{mode} {corner} {group} {check}: our session finds {ns(ours)} ns from the ports, "
+                                f"the sign-off's endpoint record {ns(theirs)} ns")
+                elif record[0] > ours + AGREEMENT_NS:
+                    problem(f"{mode} {corner} {group} {check}: our session finds {ns(ours)} ns from the ports to "
+                            f"{endpoint}, worse than the sign-off's worst path into it, {ns(record[0])} ns from "
+                            f"{record[1]}")
+                elif theirs is None or ours < theirs:
+                    signoff_slack[key] = session_slack[key]
+                    own_figure.add(key)
 
 # POWER
 with open(args.limits, "rb") as stream:
@@ -527,6 +563,12 @@ for mode in MODES:
             rows.append([clock, mode, corner, row["sinks"], f"{row['min']:.3f}", f"{row['mean']:.3f}",
                          f"{row['max']:.3f}", f"{row['skew']:.3f}", f"{row['limit']:.2f} / {row['skew_limit']:.2f}",
                          verdict])
+for corner in CORNERS:
+    if corner in result_window:
+        count, low, high, window_low, window_high, failed = result_window[corner]
+        rows.append([f"core_clk, {count} result-stream registers", "func", corner, count, f"{low:.3f}", "",
+                     f"{high:.3f}", "", f"{window_low:.2f} to {window_high:.2f}",
+                     "pass" if not failed else "FAIL: outside the window"])
 out += list_table(f"Clock insertion delay over the sinks, {run} (ns)",
                   ["Clock", "Mode", "Corner", "Sinks", "Min", "Mean", "Max", "Skew", "Limits", "Own check"], rows,
                   [12, 8, 14, 8, 8, 8, 8, 8, 12, 14])
@@ -549,8 +591,10 @@ for mode in MODES:
     rows = []
     for group, _, _, text in INTERFACES:
         rows.append([text] + [ns(signoff_slack.get((mode, corner, group, check), (None,))[0])
+                              + (" (own)" if (mode, corner, group, check) in own_figure else "")
                               for check in ("setup", "hold") for corner in CORNERS])
-    out += list_table(f"Worst slack at the ports in {mode} mode, {run} (ns, sign-off timing)",
+    out += list_table(f"Worst slack at the ports in {mode} mode, {run} (ns, sign-off timing; own: our session's "
+                      f"path, whose endpoint's worst path in the sign-off starts elsewhere)",
                       ["Interface"] + [f"{check.capitalize()} {corner}" for check in ("setup", "hold")
                                        for corner in CORNERS], rows, [34, 11, 11, 11, 11, 11, 11])
 rows = []
