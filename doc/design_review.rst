@@ -67,12 +67,13 @@ First review
      - scan_clk passes through all four trees, so a 3.24 ns core branch breaks shift mode's 3.0 ns insertion limit and
        0.6 ns skew.
      - serious
-     - Core and scan clocks enter mid-south, core tree about 2.8 ns, balancing delay on the scan feeds of the other
-       trees; the SRAM clock pins leave the core tree for lines of their own (run 12); scan_clk enters the core mux
-       from its pin with no buffer (run 15); inverter trees with a non-default rule on the upper levels, and the
-       core_clk delay aimed at the result stream (run 20).
-     - own check clock-trees in both modes at ss and ff on sign-off parasitics; scan_clk's insertion still over its
-       limit (3.28 ns in run 21), and the other tree structures and settings tried were slower (runs 15 and 20)
+     - Core and scan clocks enter mid-south, balancing delay on the scan feeds of the other trees; the SRAM clock pins
+       leave the core tree for lines of their own (run 12); scan_clk enters the core mux from its pin with no buffer
+       (run 15); inverter trees with a non-default rule on the upper levels (run 20); a gate in the south row of
+       macros lets the logic gather round the clock pins, the lanes' registers are fenced, and the scan feeds are
+       inverter lines balanced to the core tree (runs 23 and 24).
+     - own check clock-trees in both modes at ss and ff on sign-off parasitics: scan_clk 2.78 ns, skew 0.44 ns
+       (run 25), where release 1.1 took 3.28 ns (run 21)
    * - R10
      - Two radix-2 divisions take 96 cycles and push the 0.25 ms rotation to 3,124 cycles.
      - minor

@@ -2,8 +2,8 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``trk`` in the SoC. The block is one flat hard macro with its own grid on
-met1, met4 and met5, and its signals stay on met1 to met4. The sign-off command passes on run 21 (release 1.1), but the block
-is not signed off, because scan_clk misses its insertion target and the layout its cell count (see the open items
+met1, met4 and met5, and its signals stay on met1 to met4. The sign-off command passes on run 25 (release 1.2), and
+every clock meets its insertion and skew targets. The layout still misses its cell count target (see the open items
 below).
 
 .. include:: integration_tables.rst
@@ -14,10 +14,15 @@ Placement and pins
 
 - The lane pins (l1_*, l5_*, their clocks and resets) are on the west edge and face the pad ring. Keep the forwarded
   clocks and their data on matched routes from the pads, because the input budgets count from the clock pin of the block.
+  Release 1.2 gathered them at 633 to 655 um from the die's bottom edge, beside the lane fence that holds the lanes'
+  registers (573 to 1,005 um in release 1.1).
 - The result stream and the register port (res_*, host_*, host_clk, host_rst_n) are on the east edge, toward the
-  navigation processor and the always-on host.
+  navigation processor and the always-on host, at 668 to 854 um from the die's bottom edge (627 to 820 um in release
+  1.1).
 - core_clk, core_rst_n and the test pins (scan_clk, scan_mode, scan_en, scan_in, scan_out) are in the middle of the
-  south edge, between L1 bank 1 and L5 bank 4.
+  south edge, in the gate between L1 bank 0 and L5 bank 4. core_clk and scan_clk moved by 0.11 mm at most from release
+  1.1 and the other pins by 0.18 mm at most, but they now open straight onto the logic, where release 1.1 reached it
+  through a 60 um channel past the south row of macros.
 - Signal pins are on met3 on the west and east edges and on met2 on the south edge. The north edge has none.
 - Every layer is blocked over the whole block in the LEF, so the SoC routes around it and not across it.
 
@@ -57,7 +62,8 @@ Clocks
 ------
 
 - core_clk is shared with the navigation processor, whose tree is 3.5 ns. The block's tree is built so that the
-  result-stream registers see core_clk 3.0 to 3.5 ns after the pin (3.16 to 3.26 ns at ss_100C_1v60 in run 21).
+  result-stream registers see core_clk 3.0 to 3.5 ns after the pin (3.16 to 3.21 ns at ss_100C_1v60 in run 25), which
+  the own clock check holds.
 - The four functional clocks are asynchronous to each other and to the block's crossings, which are bounded by
   set_max_delay in the constraints. Do not add clock groups at the SoC level that remove those bounds.
 - In shift mode scan_clk replaces all four functional clocks at their roots, so it reaches every flop, latch and SRAM
@@ -148,7 +154,9 @@ The references, at each corner:
 
 What the block uses of each budget shows in its slack. A positive setup slack at a port is the time by which the SoC
 side may exceed the maximum delay before a path fails, and a positive hold slack is the time by which it may undercut
-the minimum.
+the minimum. The figures are the sign-off's, except those marked own: sign-off keeps one worst path for each
+endpoint, and where the worst path from an input ends at a register whose worst path starts elsewhere, the figure is
+the project's own timer session's, on the same parasitics.
 
 .. include:: integration_tables.rst
    :start-after: .. begin interfaces
@@ -251,13 +259,11 @@ Every figure that passes through a macro, in these notes and in the hand-off tim
 Open items
 ----------
 
-- scan_clk's insertion delay over the four trees in shift mode is 3.28 ns against 3.0 ns (run 21, the clocks table).
-  The core tree, balanced over registers that lie at least 2.7 mm from any point of the boundary, takes more than the
-  2.8 ns that the plan left it, and the other structures and tree settings tried were slower (runs 15 and 20). The
-  miss stands on the sign-off's pending list, and ``make signoff`` fails on it. Holding scan_clk to 3.5 ns in shift
-  mode, as core_clk is, would close it.
-- The layout holds 64,388 standard cells against release 1.1's 52,000 and the requirements' about 38,000. The die is
-  fixed at the frozen outline.
+- The layout holds 59,386 standard cells against release 1.1's target of 52,000 and the requirements' about 38,000
+  (run 25). The die is fixed at the frozen outline.
+- The rings' port 1 clock pins stay clocked, as the frozen RTL gives them. L5 bank 3's is the latest sink of scan_clk
+  and core_clk (2.78 ns in shift mode, against 2.66 ns for the latest register), and the macro's model charges
+  2.26 mW a ring for clk1 at 81.84 MHz with port 1 deselected.
 - Capture mode (scan_mode high, scan_en low) is neither timed nor simulated, and the hand-off has no test patterns or
   scan definition file.
 - The loop gains that the testbench uses lose lock on some L5 channels across 10 s gaps in the model itself, so tracking

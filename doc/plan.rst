@@ -9,7 +9,7 @@ logic. Each visit extrapolates the channel's carrier and code across the time si
 seconds of RF-off gap, and closes its loops over that irregular interval. Results go to the navigation processor as a
 32-bit valid/ready stream, and the host programs the block through a request/acknowledge register port.
 
-The block is one flat level in sky130hd at 81.84 MHz, with nine SRAM macros and about 63,000 standard cells at TAPS 6
+The block is one flat level in sky130hd at 81.84 MHz, with nine SRAM macros and about 59,000 standard cells at TAPS 6
 (see Size). Ports, registers and records are specified in :doc:`interface`. The review of this plan is kept in
 :doc:`design_review`.
 
@@ -386,95 +386,165 @@ Size
 ----
 
 The first estimate was about 38,000 cells. At TAPS 6, the smallest setting, synthesis gives 46,223 cells and the routed
-layout holds 64,388 standard cells, taps and fill aside (run 21, ``make cell-classes``). The context engine, with its
-shared multiplier, divider and CORDIC, is two fifths of the logic, and the code generators and the correlator each
-about a seventh.
+layout of release 1.2 holds 59,386 standard cells, taps and fill aside (run 25, ``make cell-classes``), against 64,388
+in release 1.1 (run 21). The context engine, with its shared multiplier, divider and CORDIC, is two fifths of the
+logic, and the code generators and the correlator each about a seventh.
 
-.. list-table:: Cells by unit and by layout step (run 21)
+.. list-table:: Cells by unit and by layout step (runs 21 and 25)
    :header-rows: 1
 
    * - Unit or step
      - Synthesized
-     - In the layout
+     - In the layout, run 21
+     - In the layout, run 25
    * - Context engine (u_engine)
      - 20,309
      - 17,624
+     - 19,183
    * - Code generators (u_code_gen)
      - 6,522
      - 6,162
+     - 6,167
    * - Correlator (u_correlator)
      - 6,395
      - 6,097
+     - 6,171
    * - Carrier and code NCOs (u_nco)
      - 4,090
      - 3,760
+     - 3,872
    * - Capture (u_capture)
      - 1,904
      - 1,854
+     - 1,855
    * - Result stream (u_result)
      - 1,447
      - 1,420
+     - 1,352
    * - Scheduler (u_scheduler)
      - 1,306
      - 1,268
+     - 1,241
    * - Lane front ends and FIFOs, rings, reader, host port, clock muxes, reset synchronizers
      - 1,708
      - 1,706
+     - 1,707
    * - Logic that synthesis flattened into the top level
      - 2,540
      - 2,426
+     - 2,425
    * - Setup repair: buffers, and gates rebuilt or cloned
      -
      - 19,354
+     - 13,513
    * - Slew, load, fanout and length repair, port buffers
      -
      - 1,318
+     - 985
    * - Clock trees, macro clock lines and feeds
      -
      - 741
+     - 526
    * - Hold buffers, antenna cells, tie cells, lockup latches
      - 2
      - 658
+     - 389
    * - Total
      - 46,223
      - 64,388
+     - 59,386
 
-Layout adds 18,165 cells, almost all of them in repair at ss_100C_1v60, where a full adder takes about 1.2 ns. In
-release 1.0 (run 18) the design repair inside the timing-driven global placement inserted 10,549 buffers while the
-cells were still heaped, on nets over 300 um and nets wider than the fanout limit of 24, and the placement stage's
-setup repair rebuilt 4,273 gates and inserted 2,890 buffers, mostly in the deep cones of the engine's update pipeline,
-its multiplier, the NCOs and the correlator's adder trees. Repair also resizes and removes synthesis's buffers, so the
-units hold 3,906 cells fewer than synthesis gave them (run 21).
+Layout adds 13,163 cells in release 1.2, almost all of them in repair at ss_100C_1v60, where a full adder takes about
+1.2 ns. In release 1.0 (run 18) the design repair inside the timing-driven global placement inserted 10,549 buffers
+while the cells were still heaped, on nets over 300 um and nets wider than the fanout limit of 24, and the placement
+stage's setup repair rebuilt 4,273 gates and inserted 2,890 buffers, mostly in the deep cones of the engine's update
+pipeline, its multiplier, the NCOs and the correlator's adder trees. Repair also resizes and removes synthesis's
+buffers, so the units hold 2,248 cells fewer than synthesis gave them (run 25). Release 1.2's gathered placement cut
+the setup repair by 5,841 cells: the logic's nets are shorter, and the repair rebuilt 3,048 gates fewer.
 
-Release 1.1 aims at 52,000 standard cells in the layout, about the synthesized cells plus 12%, and ``make cell-count``
-judges it. No placement or synthesis setting came near (run 19): where global placement keeps none of its repair, the
-placement stage's own repair finds some 4,300 nets over the slew, capacitance and fanout limits, most of them longer
-than 150 um and two thirds of them driven by size-1 cells, and buffers them. A denser placement saved about 1,400
-cells but left the core tree's skew at 0.5 ns after routing. The target stays open with the measured figure in the
-README.
+Release 1.1 set 52,000 standard cells in the layout, about the synthesized cells plus 12%, and ``make cell-count``
+judges it. No placement or synthesis setting came near on release 1.1's floorplan (run 19): where global placement
+keeps none of its repair, the placement stage's own repair finds some 4,300 nets over the slew, capacitance and fanout
+limits, most of them longer than 150 um and two thirds of them driven by size-1 cells, and buffers them. On release
+1.2's floorplan a placement that is not timing driven left 57,198 cells after placement, 986 fewer than the committed
+one, after buffering 4,157 such nets (run 23's F, not taken further). The target stays open with the measured figure
+in the README.
 
 Floorplan
 ---------
 
-The die is a 3:2 rectangle sized for 46% utilization at the floorplan. The nine macros take 7 x 284,538 +
-2 x 190,713 = 2,373,194 um2. With the synthesized standard-cell area A_c, the core area is (2,373,194 + A_c) / 0.46, its
-width is the square root of 1.5 times that, and its height the square root of that over 1.5. At A_c = 500,000 um2 the
-core is 3,061 by 2,041 um. The measured figures are in the README.
+The die is a 3:2 rectangle sized for 46% utilization at the floorplan, and is frozen with the RTL at 3,096.72 by
+2,064.48 um. The nine macros take 7 x 284,538 + 2 x 190,713 = 2,373,194 um2. With the synthesized standard-cell area
+A_c, the core area is (2,373,194 + A_c) / 0.46, its width is the square root of 1.5 times that, and its height the
+square root of that over 1.5. At A_c = 500,000 um2 the core is 3,061 by 2,041 um. The measured figures are in the
+README.
 
-- North row, flush with the core's top edge: L5 banks 0 to 3, port 0 facing south into the logic band. Four macros and
-  three 60 um channels take 2,912 um.
-- South row, flush with the core's bottom edge: L1 banks 0 and 1 and L5 bank 4 from the west, port 0 facing north.
-- Context RAMs: in the logic band's east third, beside the context engine, 120 um apart. Port 0 of the east RAM and
-  port 1 of the west RAM have their pins on the edges that face each other, and the band's vertical routes pass
-  between them too, so a 60 um channel there overflowed global routing (run 06).
-- Logic band between the rows (about 1,200 um high): lane front ends, FIFOs and capture at the west end by the lane pins;
-  reader, generators, NCOs and correlator in the middle, between the ring rows; context engine, scheduler, result stream
-  and host port at the east end by their pins.
-- 60 um between the other neighbouring macros, with halos and soft blockages at the channels' mouths. Placement runs
-  at a target density of 0.45, so that the logic spreads west from the engine into the band.
-- Lane pins on the west edge, the result stream and the register port on the east edge, core_clk and scan_clk in the
-  middle of the south edge between L1 bank 1 and L5 bank 4.
+The floorplan follows the data flow. Lane samples enter at the west edge and cross into core_clk in the lane FIFOs.
+Capture writes them into the L1 and L5 rings, the reader reads the rings into the generators, NCOs and correlator,
+and the engine keeps each channel's state in the two context RAMs. Results and the register port leave at the east
+edge. The clock, reset and test pins enter at the south edge, and every register of the core tree should lie within a
+short reach of them. In release 1.1 the macros took both long edges: the registers that serve them spread over
+2.3 mm of the die, the clock pins reached the logic only through a 60 um channel past the south row, and the scan_clk
+tree took 3.28 ns (run 21).
+
+.. list-table:: Macros (run 23, floorplan F)
+   :header-rows: 1
+
+   * - Macro
+     - Position
+     - Orientation, active port
+   * - L5 banks 0 to 3
+     - north row, flush with the core's top edge, 60 um apart
+     - R0, port 0 facing south into the logic
+   * - L1 bank 0
+     - south-west corner, flush with the core's bottom and west edges
+     - MX, port 0 facing north into the lane channel
+   * - L1 bank 1
+     - west edge, its port 0 edge 340 um above bank 0's
+     - R0, port 0 facing south into the lane channel
+   * - L5 bank 4
+     - south-east corner, flush with the core's bottom and east edges
+     - MX, port 0 facing north
+   * - Context RAMs
+     - east third of the band, 120 um apart, their port 0 edge 200 um above the band's bottom
+     - R0, port 0 facing south and port 1 north, both into the engine's logic
+
+- The south edge between L1 bank 0 and L5 bank 4 holds no macro. This gate, 1,692 um wide, lets the logic reach the
+  south edge where the clock pins enter.
+- The two L1 banks face each other across the lane channel, beside the lane pins and capture, which writes them. The
+  L5 banks keep the north row and one corner, as capture and the reader reach them through the band.
+- The context RAMs sit low in the band, east of the gate, so that the engine, the largest unit, gathers round them and
+  the clock pins. The 120 um between them carries the band's vertical routes (run 06).
+- Each macro's clock pins are driven by lines of their own from the core tree's root (Clock trees). Ring port 1 stays
+  clocked, as the frozen RTL gives it, since release 1.2 is a new floorplan of the same netlist. Its cost, on run 25:
+  the longest line, to L5 bank 3's port 1 clock pin, is the latest sink of scan_clk and core_clk (2.781 ns in shift
+  mode, against 2.659 ns for the latest register); the seven lines take 0.94 mW on the workload at ss_100C_1v60; and
+  the macro's model charges 13.8 pJ for each edge at clk1, whether port 1 is selected or not, which is 2.26 mW a ring
+  and 15.8 mW for the seven at 81.84 MHz. Holding the pin static is left to a later RTL change.
+
+Logic bounds:
+
+- Lane fence: an exclusive region of 320 by 220 um at the east end of the lane channel, 380 um from the west edge.
+  It holds the 792 registers of the two lane clocks and their clock muxes, and the cells of the two lane trees join
+  it. The lanes' logic, the FIFOs' read sides and capture run on core_clk and are left to the placer. With the
+  fence against the west edge (candidate 1b of run 23), capture followed the FIFO storage to the edge and widened the
+  core tree, and the lane trees' scan_clk lines grew by 0.4 mm.
+- No other bound: at a target density of 0.6 the logic gathers as one body round the gate and the context RAMs, with
+  the engine, scheduler and result stream in it, and the register port's host_clk registers towards the east pins.
+  At 0.45 the same floorplan spread the logic and slowed the core tree by 0.1 to 0.2 ns (run 23). Global routing
+  used 15.6% of the tracks with no overflow.
+
+Pins:
+
+- Lane pins on the west edge, in the 200 um above the band's bottom, by the lane fence (633 to 655 um from the die's
+  bottom edge in run 25).
+- The result stream and the register port on the east edge, in the 400 um above the band's bottom, level with the
+  logic (668 to 854 um in run 25).
+- core_clk, scan_clk, core_rst_n and the scan pins together in the 200 um at the middle of the gate.
 - Signals use met1 to met4; met5 carries power only.
+
+Soft blockages cover the channels between the north row's macros and between the context RAMs, and every macro has a
+20 um halo.
 
 Power
 -----
@@ -488,36 +558,75 @@ Clock trees
 -----------
 
 In shift mode scan_clk reaches every flop through the mux at its domain's root and then that domain's tree, so shift mode
-is one domain of four trees, held to 3.0 ns of insertion and 0.6 ns of skew. The core tree is rooted at the middle of the
-south edge and held to about 2.8 ns, and the scan_clk feeds to the l1, l5 and host muxes carry delay that balances their
-shorter trees against it. The neighbours' trees are 3.5 ns, so the result-stream registers should see core_clk between 3.0
-and 3.5 ns; any delay for that sits on core_clk ahead of its mux, where it does not lengthen scan_clk. Clock gates stay off
-the core tree's longest branches.
+is one domain of four trees, held to 3.0 ns of insertion and 0.6 ns of skew. The core tree sets that delay, and the
+scan_clk lines to the l1, l5 and host muxes carry delay that brings their smaller trees up to the core tree's mean. The
+neighbours' trees are 3.5 ns, so the result-stream registers should see core_clk between 3.0 and 3.5 ns; any delay for
+that sits on core_clk ahead of its mux, where it does not lengthen scan_clk. Clock gates stay off the core tree's
+longest branches.
 
-The tree builder balances the scan_clk inputs of the four muxes through one shared chain, which put about 0.3 ns on
-every tree in shift mode (run 07). The flow therefore removes that chain after building the trees and draws the feeds
-itself: the core mux sits between the core_clk and scan_clk pins and takes scan_clk straight from its pin (a buffer
-there cost 0.24 ns, run 15), and the l1, l5 and host muxes get a line of large
-clock buffers with delay cells at the mux end, added until each tree's mean arrival in shift mode matches the latest
-tree's. Delay cells ahead of the core mux on core_clk bring the earliest of the 40 result-stream registers to 2.85 ns
-on placement estimates, which sign-off reads about 0.28 ns later, without lengthening scan_clk.
+Clock entry and muxes:
 
-The tree builder also balances every sink to the latest one, and the 18 SRAM clock pins lie at the core's edges, up to
-3.4 mm from the core mux against 2.7 mm for the farthest register. The flow therefore builds the core tree for the
-registers alone and drives each SRAM clock pin from the tree's root cell by its own line of inverters, at most 800 um
-a stage and as many as keep the clock's polarity, with delay cells ahead of the line's last inverter until the pin
-meets the registers' mean arrival (run 12).
+- core_clk and scan_clk enter side by side in the middle of the gate, and the core mux stands between them at the
+  south edge, with the tree's root inverter beside it. scan_clk drives the mux straight from its pin (a buffer there
+  cost 0.24 ns, run 15), and core_clk reaches it through the delay cells for the result stream.
+- The l1 and l5 muxes lie in the lane fence and the host mux among the host_clk registers, each at the mean position of
+  the registers that it clocks, where its tree is rooted. Each lane clock comes 0.5 to 0.7 mm from its pin.
+- The tree builder balances the scan_clk inputs of the four muxes through one shared chain, which put about 0.3 ns on
+  every tree in shift mode (run 07). The flow removes that chain and draws the lines itself: one clkbuf_16 beside the
+  scan_clk pin, whose small input loads the pin little, and from it one line to each mux of an even number of clkinv_16
+  at most 700 um apart. A line of clkbuf_16 every 800 um took about 0.4 ns a stage at ss_100C_1v60 (run 23). Delay
+  cells at a line's mux end bring its tree's mean arrival in shift mode up to the core tree's, never past it.
+- Delay cells ahead of the core mux on core_clk bring the earliest of the 40 result-stream registers to 3.10 ns on
+  placement estimates. Global routing (run 23) and the flow's extraction after routing (run 24) read the gathered tree
+  within 0.04 ns of those estimates; release 1.1's tree read 0.06 ns more on the flow's extraction and 0.29 ns more on
+  sign-off parasitics.
 
-The trees are built of clkinv_8, clkinv_16 and clkbuf_16 alone, with a non-default rule of double width and spacing
-on the upper half of their levels, and all four clock muxes are mux2_8 (run 20). At ss_100C_1v60 each level costs
-about 0.3 ns in its cell alone, so shorter stages and sharper edges only add levels. A balanced tree over the
-registers' 2.7 mm reach, with the mux ahead of it, still lands above the 2.8 ns planned here: the measured insertion
-delays are in the README. Two other structures were slower on the flow's extraction (run 15): copies of the core mux
-at the tree's fourth level fed by lines of their own from the scan_clk pin, and a trunk of separate lines to 16 groups
-of registers with local trees. A denser placement cannot move the registers that serve the macros, and raised the
-tree's skew after routing (run 20). No point of the boundary shortens the registers' reach from the pins, so
-scan_clk's 3.0 ns needs a decision above the block (3.5 ns for scan_clk as for core_clk, or another test clock
-entry).
+The tree builder also balances every sink to the latest one, and the 18 SRAM clock pins lie at the core's edges. The
+flow therefore builds the core tree for the registers alone and drives each SRAM clock pin from the tree's root cell
+by its own line of inverters, at most 800 um a stage and as many as keep the clock's polarity, with delay cells ahead
+of the line's last inverter until the pin meets the registers' mean arrival (run 12). The trees are built of clkinv_8,
+clkinv_16 and clkbuf_16 alone, with a non-default rule of double width and spacing on the upper half of their levels,
+and all four clock muxes are mux2_8 (run 20).
+
+Budget for scan_clk's latest register, late arrival at ss_100C_1v60, on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reach
+     - Delay (ns)
+   * - scan_clk pin, from the SoC's driver
+     - at the pin
+     - 0.12
+   * - core mux, mux2_8, into the root beside it
+     - at the pin
+     - 0.42
+   * - root inverter, clkinv_16
+     - trunk into the logic
+     - 0.22
+   * - four tree levels of clkinv_16
+     - 90% of the core registers within 1.5 mm of the pins, 99% within 2.0 mm (2.3 and 2.7 mm in release 1.1)
+     - 4 x 0.35 = 1.40
+   * - leaf inverter
+     - its cluster
+     - 0.26
+   * - the latest register against the tree's mean
+     - 
+     - 0.10
+   * - routing and sign-off extraction against the estimates
+     - 
+     - 0.10 to 0.30
+   * - Total
+     - 
+     - 2.6 to 2.8
+
+At ss_100C_1v60 each level costs about 0.3 ns in its cell alone (run 20), so the plan has room for one level more
+than the tree builder gave, or for a sign-off reading as far above the estimates as release 1.1's. The lane trees take
+the root buffer (0.38 ns), a line of two to four inverters (0.4 to 0.8 ns), their mux (0.55 ns) and two levels
+(0.7 ns), 2.1 to 2.5 ns, and get delay up to the core tree's mean. The skew of the four trees is the core tree's own
+spread from its earliest sink, a macro line balanced to the mean, to its latest register: about 0.4 ns against 0.6 ns.
+The measured figures are in the README.
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +635,7 @@ entry).
      - Insertion delay (ns, at most)
      - Skew (ns, at most)
    * - core_clk
-     - 3.5 (about 2.8 planned; see the README for the measured figure)
+     - 3.5 (the result-stream registers 3.0 to 3.5)
      - 0.6
    * - l1_clk, l5_clk, host_clk
      - 3.0

@@ -194,8 +194,9 @@ to fail).
    * - clock-trees
      - Latest arrival at every register, latch and SRAM clock pin, per domain in function mode and for scan_clk over all
        four trees in shift mode, at ss_100C_1v60 and ff_n40C_1v95: insertion at most 3.5 ns on core_clk and 3.0 ns on the
-       others, skew at most 0.6 ns.
-     - limits of 0.1 ns; three delay cells on one branch
+       others, skew at most 0.6 ns. In function mode at ss_100C_1v60, core_clk at the registers behind res_valid,
+       res_last, res_data and res_ready within 3.0 to 3.5 ns.
+     - limits of 0.1 ns; three delay cells on one branch; three delay cells on the res_valid register's clock
    * - gray
      - For each Gray pointer bit, the arrival at its first synchronizer stage measured from the launch clock's edge at
        its port (launch latency, clock-to-Q and wire), and that arrival less the first stage's own clock arrival:

@@ -101,11 +101,11 @@ Reading the candidates
   the core tree. On its own, with the context RAMs in the band's middle (B), the logic gathered north of them and the
   core tree was 0.15 ns slower than A's.
 - The tree builder's levels vary with small changes of placement: the same floorplan gave core trees 0.16 ns apart at
-  their latest register and 0.24 ns at their mean between placements that differed only in the fence's members. The table's rows therefore differ by more than
-  that only where they are read here as different.
+  their latest register and 0.24 ns at their mean between placements that differed only in the fence's members.
+  Smaller differences between rows are not read here as differences of floorplan.
 - Against the west edge (C), the fence drew capture and the FIFOs' read sides, which run on core_clk, to the edge, and
-  the lane trees' scan_clk lines ran 2.0 to 2.3 mm. At the channel's east end (F) the lines run 1.4 to 1.6 mm and capture
-  stays in the body of the logic. The lane pins are then 0.4 to 0.7 mm from their first flops, against 0.8 and 1.35 mm
+  the lane trees' scan_clk lines ran 2.0 to 2.3 mm. At the channel's east end (F) the lines run 1.4 to 1.6 mm and
+  capture stays in the body of the logic. The lane pins are then 0.4 to 0.7 mm from their first flops, against 0.8 and 1.35 mm
   in release 1.1.
 
 The scan_clk lines

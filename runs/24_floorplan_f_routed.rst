@@ -48,8 +48,8 @@ after the ECO stage, ss_100C_1v60 for setup and insertion, ff_n40C_1v95 for hold
 
 The clock figures count registers, latches and SRAM clock pins behind each domain's mux, as the flow's report does.
 The routed tree read 0.04 ns later than its placement estimates at the latest register; release 1.1's read 0.06 ns
-later here, and 0.29 ns later on sign-off parasitics (run 21). The worst setup path is the flow's own 2.0 ns bound on an L1
-read pointer bit, which runs from the FIFO's read side to the lane fence; sign-off does not apply that bound.
+later here, and 0.29 ns later on sign-off parasitics (run 21). The worst setup path is the flow's own 2.0 ns bound on
+an L1 read pointer bit, which runs from the FIFO's read side to the lane fence; sign-off does not apply that bound.
 
 What was not run
 ----------------
