@@ -1,6 +1,166 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``trk`` is the routed layout of run 25, built by ``make signoff SIGNOFF_ARGS=--record`` from a clean
+clone of 77218e4 on the RTL frozen at 02dc0a2. It is a new floorplan of the same netlist in the same frozen outline.
+The sign-off command passed on it with all 29 checks. The own checks pass but one: the layout's cell count, 59,386
+against release 1.1's target of 52,000, is still missed. scan_clk's insertion delay in shift mode is now 2.781 ns
+against 3.0 ns (3.278 ns in release 1.1). The release run of the command, run 26, passed with 30 checks and set the
+release flag.
+
+What changed from 1.1, and why:
+
+- The floorplan (runs 23 and 24). L1 bank 0 and L5 bank 4 take the south corners, and the 1.7 mm gate between them
+  lets the logic reach the south edge, where core_clk and scan_clk enter. L1 bank 1 moved from the south row to the
+  west edge, across a lane channel from bank 0. The context RAMs sit low in the band beside the gate, and placement
+  runs at density 0.6, so the logic gathers round the clock pins: 90% of the core registers lie within 1.5 mm of them,
+  against 2.3 mm in release 1.1. Release 1.1's floorplan was the cause that runs 19 and 20 named and had not tried.
+- The lane fence. Both lanes' registers and clock muxes stay in a 320 by 220 um fence in the lane channel, 0.4 to
+  0.7 mm from the lane pins (0.8 and 1.35 mm in release 1.1), with their trees inside it.
+- The scan_clk lines (run 23). The lines to the l1, l5 and host muxes are clkinv_16 at most 700 um apart instead of
+  clkbuf_16 every 800 um, each of those muxes sits at the middle of its registers, and delay cells bring only the
+  small trees up to the core tree's mean instead of every tree to the latest's.
+- Pins. The lane pins gathered low on the west edge, beside the fence, and the result stream and register port stay
+  low on the east edge, level with the logic. core_clk and scan_clk moved by 0.11 mm at most, the other south pins by
+  0.18 mm at most (see the integration notes).
+- The result-stream registers' window of 3.0 to 3.5 ns is an own check in ``make checks``, and the core_clk delay aims
+  at 3.10 ns on placement estimates, since the gathered tree reads within 0.04 ns of them after routing.
+
+Release 1.2 meets every target that release 1.1 met, and scan_clk's too. Some figures moved the other way within their
+limits: the worst Gray spread from 0.145 to 0.218 ns (limit 1.0 ns), core_clk's latest sink from 3.356 to 3.362 ns
+(limit 3.5 ns) and host_clk's from 1.28 to 1.46 ns (limit 3.0 ns).
+
+Before and after (``runs/25_release_1_2_signoff.rst`` has the full table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 21)
+     - Release 1.2 (run 25)
+   * - scan_clk over four trees, shift, ss (ns)
+     - 2.732 to 3.278, skew 0.546
+     - 2.337 to 2.781, skew 0.444
+   * - core_clk, func, ss (ns)
+     - 2.811 to 3.356, skew 0.546
+     - 2.918 to 3.362, skew 0.443
+   * - Result-stream registers, core_clk, ss (ns)
+     - 3.157 to 3.259
+     - 3.155 to 3.208
+   * - Standard cells in the layout, taps and fill aside
+     - 64,388
+     - 59,386
+   * - Setup, hold (ns)
+     - +0.582, +0.093
+     - +0.968, +0.119
+   * - Power on the workload, ss (mW)
+     - 114.82
+     - 114.07
+
+Deliverables
+~~~~~~~~~~~~
+
+``make handoff HANDOFF_RUN="run 25"``, packed from run 25's build in its clean clone, with the generated documents
+of run 25 uncommitted in that clone, checked the files as for 1.1: the LEF matched the GDS on all 147 pins, the timing
+models matched flat timing within 20 ps or 5%, and each hand-off SDC gave the same worst setup and hold slack, overall
+and by port, as the committed constraints, to 0.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256 (first 16 digits)
+   * - ``trk.gds``
+     - 145,419,350
+     - e724a28e8bc710de
+   * - ``trk.lef``
+     - 81,457
+     - 9120ce635ce6de80
+   * - ``trk.v``
+     - 13,346,811
+     - c5b4d41106bc8bcb
+   * - ``trk.def``
+     - 121,279,969
+     - 56c1d3e95ed90a18
+   * - ``trk.odb``
+     - 252,794,989
+     - e823907cc3224133
+   * - ``trk__ss_100C_1v60.lib``
+     - 331,318
+     - a92e973ca8a6cdc0
+   * - ``trk__tt_025C_1v80.lib``
+     - 369,788
+     - f4126f92c039a483
+   * - ``trk__ff_n40C_1v95.lib``
+     - 375,476
+     - df8959372e00e7e2
+   * - ``trk.ss_100C_1v60.spef``
+     - 106,032,775
+     - 04a8b1091eaf7526
+   * - ``trk.tt_025C_1v80.spef``
+     - 104,630,367
+     - aee0d25445deb83a
+   * - ``trk.ff_n40C_1v95.spef``
+     - 103,547,785
+     - c7f5a6dc59798e2e
+   * - ``trk.func.ss_100C_1v60.sdc``, ``trk.func.tt_025C_1v80.sdc``, ``trk.func.ff_n40C_1v95.sdc``
+     - 7,209, 7,244 and 7,170
+     - 59cbc46924b826b4, ec29d0bbe5886172, a1a903c5ca52ed97
+   * - ``trk.shift.ss_100C_1v60.sdc``, ``trk.shift.tt_025C_1v80.sdc``, ``trk.shift.ff_n40C_1v95.sdc``
+     - 2,286, 2,309 and 2,307
+     - 09e292086660c8d4, 0cd468ae4e13848a, 8478a648c2e140f2
+
+Deciding runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - 25
+     - ``make signoff SIGNOFF_ARGS=--record``, clean clone of 77218e4, eight threads
+     - SIGNOFF PASS, 29 checks; own checks pass but for the cell count (59,386)
+   * - 26
+     - ``signoff run signoff/trk.toml --release`` on run 25's build
+     - SIGNOFF PASS, 30 checks, the record's 17 figures compared; release flag set in the report
+
+Open items
+~~~~~~~~~~
+
+- Cell count: 59,386 standard cells in the layout against release 1.1's target of 52,000 (run 25). Repair at
+  ss_100C_1v60 adds about 13,000 cells, 11,459 of them setup repair buffers, on long nets from small drivers and the
+  engine's deep cones. The new floorplan and scan_clk lines cut 5,002 cells; placement that is not timing driven
+  would cut about 1,000 more (run 23); no synthesis or placement setting tried came within 5,000 (runs 19 and 23).
+- Ring port 1 stays clocked, as the frozen RTL gives it. L5 bank 3's port 1 clock pin is the latest sink of scan_clk
+  and core_clk (2.781 ns in shift mode, against 2.659 ns for the latest register), the seven lines take 0.94 mW, and
+  the macro's model charges 13.8 pJ for each edge at clk1 whether port 1 is selected or not, 2.26 mW a ring and
+  15.8 mW for the seven at 81.84 MHz. Holding the pin static is an RTL change for a later release.
+- Capture mode is neither timed nor simulated, and no test patterns or scan definition file are delivered.
+- Tracking quality of the bench's loop gains across 10 s gaps is not shown, and the NavIC L1 code rests on a public
+  transcription, not on the ICD's first chips.
+- Every figure that passes through an SRAM macro rests on its typical view with the constraints' derates.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.2 rebuilds from a clean clone of 77218e4 or any later commit that leaves ``rtl/``, ``constraints/``,
+``flow/`` and ``tools/`` as they are there, release 1.1 from a clean clone of 5b16e9a, and release 1.0 from a clean
+clone of dd92a3b, each with the steps below in its own build folder.
+
+.. code-block:: sh
+
+   mkdir -p /var/cache/trk && ln -s /var/cache/trk build
+   make signoff SIGNOFF_ARGS=--record THREADS=8
+   make handoff HANDOFF_RUN="run N"
+   make gray-report timing-summary integration-tables pictures layout-picture REPORT_RUN="run N" INTEGRATION_RUN="run N"
+   signoff run signoff/trk.toml --release -D build=build/flow --out build/signoff/release
+
 Release 1.1
 -----------
 

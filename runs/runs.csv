@@ -25,3 +25,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 23_floorplan_candidates,2026-12-21,6a0564f + floorplan changes; clock tree stage of d8aeee6,clock trees (placement estimates) and global route,,,,0,,,"floorplans R, A, B, C, D, F from the data flow: scan_clk 2.821 (R, release 1.1's floorplan) down to 2.573 ns (F: L1 bank 1 at the west edge, south gate, lane fence, density 0.6); 58,184 to 60,812 placed cells; no overflow; inverter scan_clk lines and balancing to the core tree's mean"
 24_floorplan_f_routed,2026-12-21,77218e4,ECO stage (flow extraction),0.182,0.000,0.137,0,0,659759,46223,"floorplan F routed: scan_clk 2.222 to 2.612 ns (release 1.1: 2.706 to 3.046); 59,386 layout cells; worst setup is the flow's Gray bound, core_clk +0.93"
 25_release_1_2_signoff,2026-12-21,77218e4,sign-off (full),0.968,0.000,0.119,0,0,659759,46223,"make signoff --record from a clean clone; SIGNOFF PASS (29 checks, die-area goal met); own checks pass but the cell count (59,386 over 52,000); scan_clk 2.337 to 2.781 ns, skew 0.444; result-stream registers 3.155 to 3.208 ns"
+26_release_1_2_run,2026-12-21,b253e26 (build of 77218e4),sign-off (full; --release),0.968,0.000,0.119,0,0,659759,46223,"signoff run --release on run 25's build: SIGNOFF PASS (30 checks, record's 17 figures within limits, release flag set); the own cell count miss (59,386) is not among the command's checks"
