@@ -612,13 +612,13 @@ Budget for scan_clk's latest register, late arrival at ss_100C_1v60, on placemen
      - its cluster
      - 0.26
    * - the latest register against the tree's mean
-     - 
+     -
      - 0.10
    * - routing and sign-off extraction against the estimates
-     - 
+     -
      - 0.10 to 0.30
    * - Total
-     - 
+     -
      - 2.6 to 2.8
 
 At ss_100C_1v60 each level costs about 0.3 ns in its cell alone (run 20), so the plan has room for one level more
