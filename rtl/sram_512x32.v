@@ -10,20 +10,32 @@ module sram_512x32 (
 );
 
   // Chip select is held off in scan mode, so shifting never reads or writes the array.
-  wire select_n = ~(cs & ~scan_mode);
+  wire select = cs & ~scan_mode;
+
+  // Port 0's clock pulses only in the cycles of an access. The macro takes its inputs at the rising edge and reads
+  // or writes at the falling edge of the same pulse, so no later edge is needed; between accesses the read data
+  // holds. The test enable is tied low: in scan modes the select is low and the macro sees no clock.
+  wire macro_clk;
+
+  clock_gate u_clk_gate (
+    .clk     (clk),
+    .enable  (select),
+    .scan_en (1'b0),
+    .gclk    (macro_clk)
+  );
 
   wire [31:0] unused_rdata1;
 
-  // Port 1 is deselected. Its clock stays on the macro clock so that its pins are timed like port 0's.
+  // Port 1 is never used: its clock is tied low and it stays deselected, so it draws no clock power.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
-    .csb0   (select_n),
+    .clk0   (macro_clk),
+    .csb0   (~select),
     .web0   (~we),
     .wmask0 (4'hf),
     .addr0  (addr),
     .din0   (wdata),
     .dout0  (rdata),
-    .clk1   (clk),
+    .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  (unused_rdata1)
