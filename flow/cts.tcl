@@ -86,18 +86,32 @@ foreach domain {l1 l5 host} {
 
 # MACRO CLOCK PINS
 # The nine macros' clock pins lie at the core's far edges, up to 3.4 mm from the root. Left in the tree, they set the
-# latency that the tree builder balances every register to, about 0.4 ns more than the registers alone need. They
-# are taken off before the tree is built and each gets its own line of inverters from the finished tree's root cell.
-set macro_clock_pins {}
+# latency that the tree builder balances every register to, about 0.4 ns more than the registers alone need. Each
+# active pin has a clock gate of its own, which is taken off the core tree here with its pin, and later placed at the
+# root end of the pin's own line of inverters, so that the whole line stops between accesses.
+set macro_gates {}
 foreach iterm [[[$core_mux findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-        lappend macro_clock_pins $iterm
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+            lappend macro_gates [list $iterm $load]
+        }
     }
 }
-foreach iterm $macro_clock_pins {
-    $iterm disconnect
+foreach gate $macro_gates {
+    lassign $gate gate_clock macro_pin
+    if {[llength [[$macro_pin getNet] getITerms]] != 2} {
+        error "cts: the clock gate of [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName] drives more than its pin"
+    }
+    $gate_clock disconnect
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins held out of the core tree"
+foreach iterm [[[$core_mux findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        error "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes the core clock without a clock gate"
+    }
+}
+puts "cts: [llength $macro_gates] macro clock gates held out of the core tree"
 
 detailed_placement
 estimate_parasitics -placement
@@ -163,8 +177,18 @@ set macro_cells {}
 set macro_root [clock_cell $macro_line_cell macro_clock_root [expr {$mux_x + 8.0}] $mux_y [$root_output getNet]]
 lappend macro_cells macro_clock_root
 set macro_lines {}
+set macro_gate_cells {}
 set index 0
-foreach iterm $macro_clock_pins {
+foreach gate $macro_gates {
+    lassign $gate gate_clock iterm
+    set gate_inst [$gate_clock getInst]
+    set gate_y [expr {$mux_y + 2.72 * ($index % 8 + 1)}]
+    $gate_inst setLocation [expr {round(($mux_x + 8.0) * $dbu)}] [expr {round($gate_y * $dbu)}]
+    $gate_inst setPlacementStatus PLACED
+    $gate_clock connect $macro_root
+    lappend macro_gate_cells $gate_inst
+    set net [$iterm getNet]
+    $iterm disconnect
     lassign [$iterm getAvgXY] found px py
     set px [expr {$px / double($dbu)}]
     set py [expr {$py / double($dbu)}]
@@ -173,19 +197,18 @@ foreach iterm $macro_clock_pins {
     if {($stages + $root_parity) % 2 == 0} {
         incr stages
     }
-    set net $macro_root
     set cells {}
     for {set stage 0} {$stage < $stages} {incr stage} {
         set f [expr {$stage == 0 ? 0.0 : double($stage) / ($stages - 1)}]
         set master [expr {$stage == 0 ? $macro_line_first : $macro_line_cell}]
         set name macro_clock_${index}_$stage
-        set net [clock_cell $master $name [expr {$mux_x + 8.0 + ($px - $mux_x) * $f}] [expr {$mux_y + 2.72 * ($index % 8 + 1) + ($py - $mux_y) * $f}] $net]
+        set net [clock_cell $master $name [expr {$mux_x + 8.0 + ($px - $mux_x) * $f}] [expr {$gate_y + ($py - $gate_y) * $f}] $net]
         lappend cells $name
     }
     $iterm connect $net
     lappend macro_lines [list $iterm $cells]
     lappend macro_cells {*}$cells
-    puts [format "cts: %s/%s is %.0f um from the root, %d inverters" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $distance $stages]
+    puts [format "cts: %s/%s is %.0f um from the root, a clock gate and %d inverters" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $distance $stages]
     incr index
 }
 detailed_placement
@@ -410,6 +433,84 @@ for {set round 0} {$round < 6} {incr round} {
     $core_pin connect [feed_cell $master core_delay_$round [expr {$mux_x / double($dbu) - 5.0}] [expr {$mux_y / double($dbu)}] $net]
 }
 
+# SCAN ENABLE TREE
+# Repair at placement grows scan_en's buffers as chains along long wires: 761 buffers and inverters with 8 to 15 loads
+# each (run 30). The tree is rebuilt from the scan enable pins up, as clusters by location of at most max_fanout
+# pins or buffers with one buffer at the middle of each, which needs about 380.
+proc split_by_location {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+    set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+    set cut [expr {[llength $sorted] * ($groups / 2) / $groups}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+        [split_by_location [lrange $sorted $cut end] $limit]]
+}
+
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_pins {}
+set old_cells {}
+set pending [list [list $enable_net 0]]
+while {[llength $pending]} {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+            lappend old_cells $inst
+            set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+            lappend pending [list [$output getNet] [expr {$parity ^ ($kind eq "inv")}]]
+        } elseif {[[$iterm getMTerm] getName] eq "SCE" && !$parity} {
+            lappend enable_pins $iterm
+        } else {
+            error "cts: scan_en reaches [$inst getName]/[[$iterm getMTerm] getName], which is no scan enable pin"
+        }
+    }
+}
+foreach iterm $enable_pins {
+    $iterm disconnect
+}
+foreach inst $old_cells {
+    set nets [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+        odb::dbNet_destroy $net
+    }
+}
+
+set items [lmap iterm $enable_pins { lassign [$iterm getAvgXY] found x y; list $iterm $x $y }]
+set level 0
+set enable_buffers 0
+while {[llength $items] > 1} {
+    set next {}
+    set index 0
+    foreach group [split_by_location $items $max_fanout] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+        set master [expr {$level == 0 ? $enable_leaf_cell : $enable_trunk_cell}]
+        set inst [odb::dbInst_create $block [$db findMaster $master] scan_enable_${level}_$index]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $block scan_enable_${level}_${index}_out]
+        [$inst findITerm X] connect $net
+        foreach item $group {
+            [lindex $item 0] connect $net
+        }
+        lappend next [list [$inst findITerm A] $x $y]
+        incr index
+        incr enable_buffers
+    }
+    set items $next
+    incr level
+}
+[lindex $items 0 0] connect $enable_net
+puts "cts: scan_en's [llength $old_cells] buffers and inverters replaced by $enable_buffers buffers in $level levels"
+
 # PORT BUFFERS
 # Every port that switches meets a buffer first. Repairs at placement took a few of them out, so those ports get
 # one again, and later repairs remove no buffers. scan_clk is the exception: it drives the core mux straight from
@@ -434,6 +535,9 @@ puts "cts: $port_buffers ports buffered again"
 # The repairs see scan_clk as data in the functional scenes, so the feeds are kept from them.
 set_dont_touch $clock_muxes
 set_dont_touch [get_cells [concat $feed_names $macro_cells]]
+foreach inst $macro_gate_cells {
+    $inst setDoNotTouch 1
+}
 set_dont_touch [get_nets [concat scan_clk [lmap name [concat $feed_names $macro_cells] { string cat $name _out }]]]
 
 # PORT BUDGETS
@@ -444,7 +548,11 @@ read_modes {slow fast}
 # REPAIR
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+# Setup is repaired only where the tree leaves a path short of the margin. With every path above it, the repair
+# still resized about 8,000 cells and buffered paths that met, 526 buffers in run 29.
+if {[sta::worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # TEST CONTROL TREES

@@ -155,6 +155,8 @@ set feed_delay_share 0.8
 set feed_tolerance 0.06
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.78 sky130_fd_sc_hd__clkdlybuf4s25_1 0.44 sky130_fd_sc_hd__clkdlybuf4s18_1 0.32 sky130_fd_sc_hd__clkbuf_2 0.15}
 set port_buffer sky130_fd_sc_hd__buf_4
+set enable_leaf_cell sky130_fd_sc_hd__buf_8
+set enable_trunk_cell sky130_fd_sc_hd__buf_16
 set setup_margin 0.05
 set slew_margin 15                  ;# percent: sign-off's parasitics read one SRAM address pin 5% over the 0.75 ns limit (run 13)
 set hold_margin 0.1
@@ -231,14 +233,15 @@ proc report_scenes {file title} {
     close $channel
 }
 
-# Insertion delay of each domain's tree, at every register and macro clock pin behind its clock mux, in both modes.
+# Insertion delay of each domain's tree, at every register and macro clock pin behind its clock mux and any clock gate,
+# in both modes.
 proc tree_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {![$master isBlock] && [regexp {__(clk)?(buf|inv|dlygate|clkdlybuf)} [$master getName]]} {
+        if {![$master isBlock] && [regexp {__((clk)?(buf|inv|dlygate|clkdlybuf)|sdlclkp)} [$master getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend sinks {*}[tree_sinks [$output getNet]]
