@@ -214,8 +214,8 @@ SCAN_NETLIST ?= $(BUILD)/$(SCAN_STAGE)/$(TOP).v
 own_timing = CHECK_DB=$(CHECK_DB) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SPEF=$(CHECK_SPEF_$(3)) $(5) $(call run_timer,$(1),$(4))
 show_timing = sed -n '/^database /,$$p' $(1) | grep -v '^\['; grep -q -E '^[A-Z]+ (PASS|FAIL|NOT MEASURED)' $(1) || tail -5 $(1)
 
-checks: scan-flush reset-x clock-trees gray cell-count
-checks-test: scan-flush-test reset-x-test clock-trees-test gray-test cell-count-test
+checks: scan-flush reset-x clock-trees gray cell-count gating gating-timing
+checks-test: scan-flush-test reset-x-test clock-trees-test gray-test cell-count-test gating-test gating-timing-test
 
 scan-flush: $(SCAN_STAGE)
 	mkdir -p $(CHECKS)/scan
@@ -262,8 +262,8 @@ clock-trees: $(CHECK_STAGE)
 	    $(call own_timing,scripts/clock_latency.tcl,$(mode),$(corner),$(CHECKS)/clocks_$(mode)_$(corner).log) || status=1; \
 	    $(call show_timing,$(CHECKS)/clocks_$(mode)_$(corner).log);)) exit $$status
 
-# Limits of 0.1 ns, a delay on one branch of the host tree and a delay on one result-stream register's clock must all
-# fail.
+# Limits of 0.1 ns, a delay on one branch of the host tree, a delay on one result-stream register's clock and a ring
+# macro's port 0 clock tied low must all fail.
 clock-trees-test: $(CHECK_STAGE)
 	mkdir -p $(CHECKS)
 	! $(call own_timing,scripts/clock_latency.tcl,func,ss_100C_1v60,$(CHECKS)/clocks_tight.log,CHECK_LIMITS=tests/cases/clock_limits_tight.tcl)
@@ -272,7 +272,9 @@ clock-trees-test: $(CHECK_STAGE)
 	grep -q '^FAIL host_clk skew .* to u_host.u_done_sync.u_stage1/CLK) is over' $(CHECKS)/clocks_branch.log
 	! $(call own_timing,scripts/clock_latency.tcl,func,ss_100C_1v60,$(CHECKS)/clocks_result.log,CHECK_EDIT=tests/cases/clock_result_delay.tcl)
 	grep -q '^FAIL result-stream register u_result/res_valid.*/CLK sees core_clk at .* outside 3.00 to 3.50 ns' $(CHECKS)/clocks_result.log
-	@echo "clock-trees-test: the tight limits, the delayed branch and the late result-stream register were caught"
+	! $(call own_timing,scripts/clock_latency.tcl,func,ss_100C_1v60,$(CHECKS)/clocks_macro.log,CHECK_EDIT=tests/cases/clock_macro_unclocked.tcl)
+	grep -q '^FAIL core_clk does not reach macro clock pin u_ring_l5.bank\[2\].u_sram/u_macro/clk0' $(CHECKS)/clocks_macro.log
+	@echo "clock-trees-test: the tight limits, the delayed branch, the late result-stream register and the tied macro clock were caught"
 
 gray: $(CHECK_STAGE)
 	mkdir -p $(CHECKS)

@@ -76,8 +76,9 @@ set added_classes {
     lockup      {{^scan_lockup_\d+_\d+$}}
     clock_tree  {{^clkbuf_} {^clkload\d+$}}
     macro_clock {{^macro_clock_(root|\d+_\d+(_delay_\d+)?)$}}
-    clock_feed  {{^scan_feed_(root|core|(l1|l5|host)_\d+)$} {^(scan_delay_(core|l1|l5|host)|core_delay)_\d+$}}
+    clock_feed  {{^scan_feed_(root|core|(l1|l5|host)(_(l1|l5|host))*_\d+)$} {^(scan_delay_(core|l1|l5|host)|core_delay)_\d+$}}
     port        {{^port_buffer_\w+$} {^(input|output)\d+$}}
+    enable_tree {{^scan_enable_\d+_\d+$}}
     design      {{^(load_slew|max_cap|max_length|fanout|wire)\d+$}}
     buffering   {{^(rebuffer|split)\d+$}}
     remap       {{^(remap|clone)\d+$}}
@@ -188,6 +189,7 @@ lappend labels \
     macro_clock {Macro clock lines} \
     clock_feed {Clock feeds and delay cells} \
     port {Port buffers} \
+    enable_tree {Scan enable tree} \
     design {Slew, load, fanout and wire repair} \
     buffering {Setup repair buffers} \
     remap {Setup repair, gates rebuilt or cloned} \

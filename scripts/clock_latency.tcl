@@ -19,9 +19,18 @@ foreach clock $clocks {
     set earliest {}
     set total 0.0
     set macros 0
+    set static 0
     foreach pin $pins {
         set latency [get_property $pin arrival_max_rise]
-        if {![string is double -strict $latency]} {
+        # The rings' port 1 clock pins are tied low, and in shift mode every macro's clock gate is held shut, so the
+        # clock never arrives there.
+        set cell [get_cells -of_objects $pin]
+        if {[string equal -nocase $latency -inf] && [get_property $cell is_memory] && ($mode eq "shift"
+                || ([get_property $pin lib_pin_name] eq "clk1" && [string match *_32x512_* [get_property $cell ref_name]]))} {
+            incr static
+            continue
+        }
+        if {![string is double -strict $latency] || [string equal -nocase $latency -inf]} {
             fail "$clock has no arrival at [get_full_name $pin]"
             continue
         }
@@ -45,8 +54,12 @@ foreach clock $clocks {
         continue
     }
     set limit [dict get $insertion_limit $clock]
-    puts [format "%-10s %6d %6d %8.3f %8.3f %8.3f %8.3f %8.2f %8.2f" $clock [llength $pins] $macros \
-        $min_latency [expr {$total / [llength $pins]}] $max_latency $skew $limit $skew_limit]
+    set clocked [expr {[llength $pins] - $static}]
+    puts [format "%-10s %6d %6d %8.3f %8.3f %8.3f %8.3f %8.2f %8.2f" $clock $clocked $macros \
+        $min_latency [expr {$total / $clocked}] $max_latency $skew $limit $skew_limit]
+    if {$static} {
+        puts "  static  $static macro clock pins see no clock"
+    }
     puts "  latest  $max_pin"
     puts "  earliest $min_pin"
     if {!$tree_built} continue
@@ -55,6 +68,31 @@ foreach clock $clocks {
     }
     if {$skew > $skew_limit} {
         fail [format "%s skew %.3f ns (%s to %s) is over the limit of %.2f ns" $clock $skew $min_pin $max_pin $skew_limit]
+    }
+}
+
+# MACRO CLOCK PINS
+# In function mode port 0 of every macro and port 1 of each context RAM must see core_clk through its clock gate.
+if {$mode eq "func"} {
+    set macro_pins 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set ports {clk0}
+        if {[string match *_32x256_* [[$inst getMaster] getName]]} {
+            lappend ports clk1
+        }
+        foreach port $ports {
+            set pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "lib_pin_name == $port"]
+            set latency [get_property $pin arrival_max_rise]
+            if {![string is double -strict $latency] || [string equal -nocase $latency -inf]} {
+                fail "core_clk does not reach macro clock pin [get_full_name $pin]"
+            }
+            incr macro_pins
+        }
+    }
+    puts "macro clock pins in use $macro_pins"
+    if {$macro_pins != 11} {
+        fail "$macro_pins macro clock pins in use, not 11"
     }
 }
 

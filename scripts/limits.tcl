@@ -11,3 +11,6 @@ set result_registers_min 30
 # GRAY POINTERS (specification, ns)
 set gray_spread_limit 1.0
 set gray_delay_limit 10.0
+
+# CLOCK GATES (ns): setup and hold slack of every clock gate's enable, at each corner in both modes
+set gating_slack_min 0.0

@@ -9,6 +9,8 @@ parser.add_argument("--out", required=True, help="argument file to write")
 parser.add_argument("--bench", required=True)
 parser.add_argument("--netlist", help="simulate this netlist instead of the RTL")
 parser.add_argument("--rtl-dir", default="rtl", help="folder that stands in for rtl/ in design.json")
+parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
+                    help="take COPY in place of the design file FILE of design.json")
 parser.add_argument("--stitch", help="placement log whose stitch lines give the chain lengths")
 parser.add_argument("--plusarg", action="append", default=[])
 args = parser.parse_args()
@@ -33,13 +35,26 @@ for macro in design["macros"]:
     lines.append("-v " + copy)
 
 # DESIGN
+replacements = {}
+for item in args.replace:
+    name, _, copy = item.partition("=")
+    if not copy or not os.path.exists(copy):
+        sys.exit(f"sim_files: --replace {item} names no file to take")
+    replacements[name] = copy
 if args.netlist:
     if not os.path.exists(args.netlist):
         sys.exit(f"sim_files: {args.netlist} is missing")
     lines.append(args.netlist)
 else:
     for name in design["files"]:
-        lines.append(os.path.join(args.rtl_dir, os.path.relpath(name, "rtl")) if name.startswith("rtl/") else name)
+        if name in replacements:
+            lines.append(replacements.pop(name))
+        elif name.startswith("rtl/"):
+            lines.append(os.path.join(args.rtl_dir, os.path.relpath(name, "rtl")))
+        else:
+            lines.append(name)
+if replacements:
+    sys.exit(f"sim_files: {', '.join(replacements)} replaced but not simulated")
 lines.append(args.bench)
 
 # CHAIN LENGTHS

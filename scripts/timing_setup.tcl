@@ -53,7 +53,10 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 # which makes every latency zero by construction, so it can show that the check runs but measures nothing.
 set sinks_of_net {}
 foreach pin [all_registers -clock_pins] {
-    dict incr sinks_of_net [get_full_name [get_nets -of_objects $pin]]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+        dict incr sinks_of_net [get_full_name $net]
+    }
 }
 set widest_net ""
 set widest 0

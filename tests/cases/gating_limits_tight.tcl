@@ -1,0 +1,1 @@
+set gating_slack_min 100.0

@@ -1,0 +1,1 @@
+/u_clk_gate (/,/);/s/\.enable  *([^)]*)/.enable  (1'b0)/
