@@ -11,13 +11,25 @@ if {!$gates} {
 puts "clock gates $gates"
 foreach {check property} {setup slack_max hold slack_min} {
     set worst {}
+    set constant 0
     foreach pin $enable_pins {
         set slack [get_property $pin $property]
         if {![string is double -strict $slack]} {
             fail "$check of [get_full_name $pin] is not timed"
             continue
         }
+        # In shift mode scan_mode holds every select, and so every macro gate's enable, low.
+        if {[string equal -nocase $slack inf]} {
+            incr constant
+            continue
+        }
         lappend worst [list $slack [get_full_name $pin]]
+    }
+    if {$constant} {
+        puts "$check: $constant enables held constant, with no path to time"
+        if {$mode ne "shift"} {
+            fail "$constant clock gate enables have no $check path in mode $mode"
+        }
     }
     set worst [lsort -real -index 0 $worst]
     foreach item [lrange $worst 0 2] {
