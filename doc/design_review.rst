@@ -138,6 +138,53 @@ Second review
      - The first host write clears the valid bit and cancels the write-back; a commit write sets it again.
      - run host_context
 
+Clock gating
+------------
+
+Release 1.3 gates the SRAM clock pins (:doc:`plan`, Power). Each row is a hazard that the gates bring and the run or
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A ring is read in the first cycle after a long idle span. A gate that opened a cycle late would give the macro
+       no edge for that read, and the word pair would carry the previous read's data.
+     - serious
+     - The enable is the macro's select in the cycle of the access itself. The gate's latch takes it while the clock
+       is low, so the rising edge of that cycle passes, and the falling edge that reads or writes belongs to the same
+       pulse.
+     - every bench run (rings are read after idle spans between visits); gating mutant ring_macro; gating check
+       (L1 rings enabled in 4.3% of cycles, L5 in 2.2%)
+   * - G2
+     - A host read or write of a context row arrives while the engine is idle and both context RAM gates are shut.
+     - serious
+     - Host accesses reach the RAMs through the engine's own port selects (p0_cs, p1_cs), registers that open the gate
+       of the port they use in the cycle of the access.
+     - run host_context (reads and writes between and during switches and write-backs); gating mutants context_port0
+       and context_port1
+   * - G3
+     - A core or lane reset arrives while a gate is shut, or is released with a select still high.
+     - minor
+     - The gates hold no state beyond their latch. The selects come from registers that the core reset clears, so the
+       latch passes a low enable while the clock is low, and the first edge after the release is shut unless an access
+       is due.
+     - runs rst_core, rst_l1, rst_l5 and rst_host; reset-x check on the RTL and the synthesized netlist
+   * - G4
+     - Shift mode is entered or left with gates shut, and a macro sees a pulse while its inputs shift.
+     - minor
+     - scan_mode clears every select, and the gates' test enables are tied low, so the macros see no clock in either
+       scan mode and the chains run through flops alone. The first functional edge after scan_mode falls passes only
+       for an access.
+     - scan flush of all eight chains; clock-trees check (every macro pin without a clock in shift mode);
+       gating-timing in shift mode
+
 Notes
 -----
 

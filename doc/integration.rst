@@ -66,8 +66,13 @@ Clocks
   the own clock check holds.
 - The four functional clocks are asynchronous to each other and to the block's crossings, which are bounded by
   set_max_delay in the constraints. Do not add clock groups at the SoC level that remove those bounds.
-- In shift mode scan_clk replaces all four functional clocks at their roots, so it reaches every flop, latch and SRAM
-  clock pin of the block through the four trees.
+- In shift mode scan_clk replaces all four functional clocks at their roots, so it reaches every flop and latch of the
+  block through the four trees.
+- The SRAM clock pins are gated inside the block. Each clocked pin (port 0 of the seven rings, both ports of the two
+  context RAMs) has an integrated clock gate (sky130_fd_sc_hd__sdlclkp) beside the core tree's root, enabled only in the
+  cycles of an access, and the rings' port 1 clock pins are tied low. The gates' test enables are tied low and
+  scan_mode deselects every macro, so in both scan modes no SRAM pin sees a clock. No register of the block sits
+  behind a clock gate, so every flop takes every edge of its clock.
 
 The table below is what the chip's tree balancing needs. It gives the latest arrival of the rising clock edge at every
 register, latch and SRAM clock pin, counted from the clock pin of the block, with the constraints' 5% late derate.
@@ -195,7 +200,7 @@ Shift mode runs as follows:
 - scan_mode and scan_en are high for the whole of shift, and the four reset pins are held inactive (high). The reset
   synchronizers' flops are on the chains and still take their pin's reset.
 - scan_mode selects scan_clk at the clock mux of each domain, holds every reset synchronizer's output inactive and
-  deselects the SRAMs. scan_en selects the scan input of every flop and the test enable of every clock gate.
+  deselects the SRAMs, whose clock gates then stay shut. scan_en selects the scan input of every flop.
 - scan_clk runs at 25 MHz at most. scan_in is sampled and scan_out changes on its rising edge, within the 16 ns budgets
   above.
 - The clock muxes are plain multiplexers (``clock_mux``), not glitch-free switches, so scan_mode must change only while
@@ -261,9 +266,6 @@ Open items
 
 - The layout holds 59,386 standard cells against release 1.1's target of 52,000 and the requirements' about 38,000
   (run 25). The die is fixed at the frozen outline.
-- The rings' port 1 clock pins stay clocked, as the frozen RTL gives them. L5 bank 3's is the latest sink of scan_clk
-  and core_clk (2.78 ns in shift mode, against 2.66 ns for the latest register), and the macro's model charges
-  2.26 mW a ring for clk1 at 81.84 MHz with port 1 deselected.
 - Capture mode (scan_mode high, scan_en low) is neither timed nor simulated, and the hand-off has no test patterns or
   scan definition file.
 - The loop gains that the testbench uses lose lock on some L5 channels across 10 s gaps in the model itself, so tracking

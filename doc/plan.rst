@@ -373,9 +373,10 @@ Memories
      - sky130_sram_1kbyte_1rw1r_32x256_8
      - 24 contexts of ten 64-bit rows, 16 rows spare
 
-Capture and rotation never overlap, so the rings use port 0 for both writes and reads, and their port 1 is deselected.
-The context RAMs read on port 1 and write back on port 0, and the switch also reads on port 0 when no write is due. Each
-macro sits behind a wrapper (``sram_512x32``, ``sram_256x32``) that deselects it in scan mode.
+Capture and rotation never overlap, so the rings use port 0 for both writes and reads, and their port 1 is unused,
+with its clock tied low and its select off. The context RAMs read on port 1 and write back on port 0, and the switch
+also reads on port 0 when no write is due. Each macro sits behind a wrapper (``sram_512x32``, ``sram_256x32``) that
+deselects it in scan mode and gates its clock (Power).
 
 The macros have a typical-corner Liberty only. The cells' own delays grow about 2.0 times from tt to ss and shrink to
 about 0.64 from tt to ff, so the constraints derate the macros by 2.0 late at the slow corner and 0.64 early at the fast
@@ -515,12 +516,9 @@ tree took 3.28 ns (run 21).
   L5 banks keep the north row and one corner, as capture and the reader reach them through the band.
 - The context RAMs sit low in the band, east of the gate, so that the engine, the largest unit, gathers round them and
   the clock pins. The 120 um between them carries the band's vertical routes (run 06).
-- Each macro's clock pins are driven by lines of their own from the core tree's root (Clock trees). Ring port 1 stays
-  clocked, as the frozen RTL gives it, since release 1.2 is a new floorplan of the same netlist. Its cost, on run 25:
-  the longest line, to L5 bank 3's port 1 clock pin, is the latest sink of scan_clk and core_clk (2.781 ns in shift
-  mode, against 2.659 ns for the latest register); the seven lines take 0.94 mW on the workload at ss_100C_1v60; and
-  the macro's model charges 13.8 pJ for each edge at clk1, whether port 1 is selected or not, which is 2.26 mW a ring
-  and 15.8 mW for the seven at 81.84 MHz. Holding the pin static is left to a later RTL change.
+- Each clocked macro pin is driven by a clock gate beside the core tree's root and a line of its own (Clock trees).
+  Ring port 1 was clocked up to release 1.2, and its line to L5 bank 3 was the latest sink of scan_clk and core_clk
+  (2.781 ns in shift mode in run 25). From release 1.3 its clock is tied low (Power).
 
 Logic bounds:
 
@@ -554,6 +552,88 @@ Supply enters at both ends of every met5 strap, on the west and east edges, wher
 stays within 3% per rail at the slow corner with 4 mW for each SRAM macro. There is one level, so the whole 3% is this
 block's.
 
+The block must draw at most 90 mW on the workload at ss_100C_1v60, by the sign-off command's power figure, which adds
+4.0 mW a macro (36.0 mW) to the cells' and macros' own power. Run 25 read 114.07 mW: 38.07 mW in the macros' models,
+24.05 mW in the 8,597 flops, 14.59 mW in the clock trees and 1.35 mW in other logic. Nearly all of the macros' share
+is the internal power of their clock pins. The model charges 13.8 pJ for each edge at clk0 and at clk1, selected or
+not, which is 2.26 mW a pin at 81.84 MHz. The clock pins therefore toggle only when they must:
+
+- Ring port 1 is static. Its clock is tied low and csb1 high. In the macro's model every port 0 arc (setup, hold and
+  clock to dout0) is related to clk0 alone, and port 1's logic only reads the array, so port 0's function and timing
+  are unchanged. The seven port 1 lines leave the clock tree.
+- Every other macro clock pin has an integrated clock gate (``clock_gate``, sdlclkp_2), enabled exactly in the cycles
+  of an access: the select of port 0 of each ring (read or write) and the two selects of each context RAM. The macro
+  takes its inputs at the rising edge and reads or writes at the falling edge of the same pulse, and dout0 holds
+  between accesses, so no later edge is needed. The enable includes the select's scan_mode term, so the macros are
+  deselected and see no clock in both scan modes, and the gates' test enables are tied low.
+- Each macro gate stands at the root end of its pin's line of inverters, beside the core tree's root (Clock trees), so
+  that the whole line stops between accesses. Its enable comes from the select logic beside the macro. It has the
+  period less the launching register's insertion delay (about 3 ns) and the gate's own clock arrival (about 0.9 ns
+  after the root), over 8 ns at ss_100C_1v60, which a route of up to 3.4 mm with buffers meets with several ns to
+  spare.
+
+On the workload the gates are enabled in 4.3% of the cycles for an L1 ring, 2.2% for an L5 ring, 0.3% for a context
+RAM's port 0 and 0.1% for its port 1 (the gating check in ``make checks``, on the RTL).
+
+Estimate before layout, at ss_100C_1v60, from run 25's per-instance power and those enabled shares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Run 25 (mW)
+     - Enabled share
+     - Saving (mW)
+   * - Ring port 1 static, seven pins and their lines
+     - 15.82 + 0.94
+     - none
+     - 16.8
+   * - L1 rings' port 0, two pins
+     - 4.52
+     - 0.043
+     - 4.3
+   * - L5 rings' port 0, five pins
+     - 11.30
+     - 0.022
+     - 11.1
+   * - Context RAMs, four pins
+     - 6.28
+     - 0.001 to 0.003
+     - 6.3
+   * - Lines of the eleven gated pins (0.134 mW each)
+     - 1.48
+     - under 0.05
+     - 1.5
+   * - Total
+     -
+     -
+     - 40.0
+
+That puts the block at about 74 mW against the 90 mW target. The measured split is in the README and the run records.
+
+Register groups that share a load enable were gated too, in a trial of this release, and are not gated in the
+release. The RTL gave 13 groups a gate of their own, with the test enable on scan_en, where the enable is a single
+condition that is low in most cycles and the group holds at least 32 bits: the context engine's channel copy (398
+bits), the correlator's visit results (336) and prompt middle sum (48), the NCO's rate multiples (99), each ring
+macro's read word (32) and each ring's word pair (64). That is 1,233 flops, 14% of the registers, enabled in 0.01% to
+5% of the cycles. Synthesis, asked to infer such gates, added none, since every register is kept with its enable so
+that the sign-off comparison pairs registers by name. The trial read 70.14 mW in all, 3.6 mW less in the flops
+than the gated macros alone would give (run 27), but the tree builder balances every branch to the gated ones, whose gate and
+the buffers below it add 0.5 to 1.1 ns, and the core tree came out 0.3 to 0.5 ns later than without them:
+
+- with the 13 gates, scan_clk reached 3.48 ns and core_clk 3.57 ns on sign-off parasitics (run 27);
+- with each group split into gates of at most 24 flops, the tree builder's own balancing gave 2.66 to 2.85 ns at the
+  tree stage against 2.42 to 2.57 ns without register gates, and scan_clk 3.17 ns on placement estimates;
+- with the gated branches left out of the balance, they ended up to 1.3 ns after the rest;
+- with the gates as plain sinks of the tree and no tree behind them, scan_clk reached 3.29 ns, and spread groups gave
+  gate nets of up to 800 um with slews of up to 0.95 ns;
+- with the ring gates alone (352 flops), scan_clk still reached 3.17 ns.
+
+Without register gates the same flow gave scan_clk 2.71 ns at the tree stage (run 28). The scan_clk limit of 3.0 ns
+holds only without them, so synchronizer stages, Gray pointers, the result stream and every other register group stay
+ungated, and the 3.6 to 6.5 mW that register gating offers is left open. Gating them needs a tree that starts each gated
+branch early enough, such as a line of its own from the root like the macro pins'.
+
 Clock trees
 -----------
 
@@ -561,8 +641,8 @@ In shift mode scan_clk reaches every flop through the mux at its domain's root a
 is one domain of four trees, held to 3.0 ns of insertion and 0.6 ns of skew. The core tree sets that delay, and the
 scan_clk lines to the l1, l5 and host muxes carry delay that brings their smaller trees up to the core tree's mean. The
 neighbours' trees are 3.5 ns, so the result-stream registers should see core_clk between 3.0 and 3.5 ns; any delay for
-that sits on core_clk ahead of its mux, where it does not lengthen scan_clk. Clock gates stay off the core tree's
-longest branches.
+that sits on core_clk ahead of its mux, where it does not lengthen scan_clk. No register sits behind a clock gate,
+since gated branches made the tree builder deepen the whole core tree past that limit (Power).
 
 Clock entry and muxes:
 
@@ -581,10 +661,12 @@ Clock entry and muxes:
   within 0.04 ns of those estimates; release 1.1's tree read 0.06 ns more on the flow's extraction and 0.29 ns more on
   sign-off parasitics.
 
-The tree builder also balances every sink to the latest one, and the 18 SRAM clock pins lie at the core's edges. The
-flow therefore builds the core tree for the registers alone and drives each SRAM clock pin from the tree's root cell
-by its own line of inverters, at most 800 um a stage and as many as keep the clock's polarity, with delay cells ahead
-of the line's last inverter until the pin meets the registers' mean arrival (run 12). The trees are built of clkinv_8,
+The tree builder also balances every sink to the latest one, and the SRAM clock pins lie at the core's edges. The
+flow therefore builds the core tree for the registers alone and takes each of the 11 clocked SRAM pins off it with its
+clock gate (Power). The gate is placed beside the tree's root cell and clocked from a small inverter on the root's
+output, and its output drives the pin by a line of inverters of its own, at most 800 um a stage and as many as keep the
+clock's polarity, with delay cells ahead of the line's last inverter until the pin meets the registers' mean arrival
+(run 12). The rings' seven port 1 pins are tied low and have no line. The trees are built of clkinv_8,
 clkinv_16 and clkbuf_16 alone, with a non-default rule of double width and spacing on the upper half of their levels,
 and all four clock muxes are mux2_8 (run 20).
 
@@ -626,6 +708,7 @@ than the tree builder gave, or for a sign-off reading as far above the estimates
 the root buffer (0.38 ns), a line of two to four inverters (0.4 to 0.8 ns), their mux (0.55 ns) and two levels
 (0.7 ns), 2.1 to 2.5 ns, and get delay up to the core tree's mean. The skew of the four trees is the core tree's own
 spread from its earliest sink, a macro line balanced to the mean, to its latest register: about 0.4 ns against 0.6 ns.
+In shift mode the macros' gates are shut, so their pins see no clock and only the registers count.
 The measured figures are in the README.
 
 .. list-table::
@@ -657,6 +740,12 @@ Test
 ----
 
 Scan uses mux flops in eight chains of at most 1,600 flops, with lengths within 10%, stitched by placement. A chain
-crosses from one clock tree to another only through a lockup latch, and none ends on a synchronizer's first stage. Clock
-gates have their test enable on scan_en. A scan shift simulation flushes every chain, and a four-state simulation shows no
-control output unknown after reset.
+crosses from one clock tree to another only through a lockup latch, and none ends on a synchronizer's first stage. The
+only clock gates are the SRAMs', whose test enables are tied low, since scan_mode deselects the macros in both scan
+modes. A scan shift simulation flushes every chain, and a four-state simulation shows no control output unknown after
+reset.
+
+scan_en drives all 8,597 scan enable pins. Placement's repair grew it as chains of buffers along long wires, 761 cells
+with 8 to 15 loads each (run 30), so the clock tree stage rebuilds it from the pins up: clusters by location of at most
+24 pins, each driven by a buf_8 at its middle, and clusters of 24 of those under buf_16s, 375 buffers in three levels,
+to which the repair of the test control trees adds some 100 on the longest nets (run 31).

@@ -196,15 +196,32 @@ to fail).
        four trees in shift mode, at ss_100C_1v60 and ff_n40C_1v95: insertion at most 3.5 ns on core_clk and 3.0 ns on the
        others, skew at most 0.6 ns. In function mode at ss_100C_1v60, core_clk at the registers behind res_valid,
        res_last, res_data and res_ready within 3.0 to 3.5 ns.
-     - limits of 0.1 ns; three delay cells on one branch; three delay cells on the res_valid register's clock
+       In function mode port 0 of every macro and port 1 of each context RAM must see core_clk; the rings' port 1
+       pins, tied low, and in shift mode every macro pin, behind its shut gate, see none and are counted apart.
+     - limits of 0.1 ns; three delay cells on one branch; three delay cells on the res_valid register's clock; L5
+       bank 2's port 0 clock tied low
    * - gray
      - For each Gray pointer bit, the arrival at its first synchronizer stage measured from the launch clock's edge at
        its port (launch latency, clock-to-Q and wire), and that arrival less the first stage's own clock arrival:
        spread of the four bits at most 1.0 ns both ways, each at most 10 ns.
      - limits of 0.1 ns; three delay cells on one bit; three delay cells on one first stage's clock
+   * - gating
+     - The workload run on the RTL with a counting copy of ``clock_gate``: every gate's share of enabled cycles after
+       core_rst_n is released, which must stay under 0.9, and from the synthesized netlist the registers and macro pins
+       behind each gate. Every gate must report and the bench must pass.
+     - a context RAM's port 1 gate enabled in every cycle
+   * - gating-timing
+     - Setup and hold of every clock gate's enable at its rising clock edge, in both modes at ss_100C_1v60 and
+       ff_n40C_1v95, with the three worst of each and the worst path in full.
+     - a slack floor of 100 ns
 
-The limits stand once, in ``scripts/limits.tcl``. The clock and Gray figures are only meaningful on a database with
-clock trees, and only final with the sign-off command's extracted parasitics.
+``make gating-mutants`` holds each kind of clock gate's enable low in a copy of the RTL (a ring's port 0 and each
+context RAM port) and runs the workload, which must fail; a mutant that passes goes through every other run before it
+counts as a survivor. The sign-off command's own mutants are drawn from the RTL and may or may not land on a gate.
+
+The timing limits stand once, in ``scripts/limits.tcl``, and the gating check's in ``scripts/gating_report.py``. The
+clock and Gray figures are only meaningful on a database with clock trees, and only final with the sign-off command's
+extracted parasitics.
 
 Known gaps
 ----------
