@@ -75,7 +75,9 @@ Clocks
   behind a clock gate, so every flop takes every edge of its clock.
 
 The table below is what the chip's tree balancing needs. It gives the latest arrival of the rising clock edge at every
-register, latch and SRAM clock pin, counted from the clock pin of the block, with the constraints' 5% late derate.
+register, latch and clocked SRAM pin, counted from the clock pin of the block, with the constraints' 5% late derate.
+SRAM pins that see no clock in a mode are counted apart as unclocked: the rings' port 1 pins, tied low, and in shift
+mode every SRAM pin.
 core_clk, l1_clk, l5_clk and host_clk are taken in func mode and scan_clk in shift mode. The limits are the
 specification's, and the own check that applies them fails the row marked FAIL.
 

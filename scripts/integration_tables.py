@@ -323,6 +323,7 @@ for mode in MODES:
         rows = {}
         failures = {}
         verdict = None
+        last_clock = None
         for line in lines:
             row = CLOCK_ROW.match(line)
             failed = re.match(r"^FAIL (\w+) (insertion delay|skew) ", line)
@@ -332,12 +333,22 @@ for mode in MODES:
                 continue
             if line.startswith("clocks propagated through the tree") or re.match(r"^  (latest|earliest) +\S+$", line):
                 continue
+            static = re.match(r"^  static +(\d+) macro clock pins see no clock$", line)
+            if static and last_clock in rows:
+                rows[last_clock]["static"] = int(static.group(1))
+                continue
+            if re.match(r"^macro clock pins in use \d+$", line):
+                continue
+            if line.startswith("FAIL core_clk does not reach macro clock pin ") and mode == "func":
+                failures.setdefault("core_clk", []).append("a macro pin without clock")
+                continue
             if row and row.group(1) in MODE_CLOCKS[mode]:
+                last_clock = row.group(1)
                 values = [float(value) for value in row.groups()[3:]]
                 rows[row.group(1)] = dict(zip(("sinks", "macros"), map(int, row.groups()[1:3])),
                                           **dict(zip(("min", "mean", "max", "skew", "limit", "skew_limit"), values)))
             elif failed and failed.group(1) in MODE_CLOCKS[mode]:
-                failures.setdefault(failed.group(1), []).append(failed.group(2).split()[0])
+                failures.setdefault(failed.group(1), []).append(failed.group(2).split()[0] + " over")
             elif window and mode == "func":
                 result_window[corner] = [int(window.group(1))] + [float(value) for value in window.groups()[1:]]
             elif line.startswith("FAIL ") and "result-stream register" in line and mode == "func":
@@ -559,8 +570,9 @@ for mode in MODES:
     for clock in MODE_CLOCKS[mode]:
         for corner in CORNERS:
             row = clock_rows[mode, corner][clock]
-            verdict = "pass" if not row["failures"] else "FAIL: " + " and ".join(row["failures"]) + " over"
-            rows.append([clock, mode, corner, row["sinks"], f"{row['min']:.3f}", f"{row['mean']:.3f}",
+            verdict = "pass" if not row["failures"] else "FAIL: " + " and ".join(row["failures"])
+            sinks = f"{row['sinks']}" + (f" ({row['static']} unclocked)" if row.get("static") else "")
+            rows.append([clock, mode, corner, sinks, f"{row['min']:.3f}", f"{row['mean']:.3f}",
                          f"{row['max']:.3f}", f"{row['skew']:.3f}", f"{row['limit']:.2f} / {row['skew_limit']:.2f}",
                          verdict])
 for corner in CORNERS:
