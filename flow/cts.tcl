@@ -186,6 +186,17 @@ foreach gate $macro_gates {
     $gate_inst setLocation [expr {round(($mux_x + 8.0) * $dbu)}] [expr {round($gate_y * $dbu)}]
     $gate_inst setPlacementStatus PLACED
     $gate_clock connect $macro_root
+
+    # The test enable is tied low, by a constant net that placement drew to the gate's first place, up to 1.9 mm
+    # away, where it slewed at 1.66 ns (run 32). The moved gate gets a tie cell of its own beside it.
+    set tie [odb::dbInst_create $block [$db findMaster $tie_cell] macro_clock_tie_$index]
+    $tie setLocation [expr {round(($mux_x + 2.0) * $dbu)}] [expr {round($gate_y * $dbu)}]
+    $tie setPlacementStatus PLACED
+    set test_enable [$gate_inst findITerm SCE]
+    $test_enable disconnect
+    set low [odb::dbNet_create $block macro_clock_tie_${index}_low]
+    [$tie findITerm LO] connect $low
+    $test_enable connect $low
     lappend macro_gate_cells $gate_inst
     set net [$iterm getNet]
     $iterm disconnect

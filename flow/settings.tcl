@@ -155,6 +155,7 @@ set feed_delay_share 0.8
 set feed_tolerance 0.06
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.78 sky130_fd_sc_hd__clkdlybuf4s25_1 0.44 sky130_fd_sc_hd__clkdlybuf4s18_1 0.32 sky130_fd_sc_hd__clkbuf_2 0.15}
 set port_buffer sky130_fd_sc_hd__buf_4
+set tie_cell sky130_fd_sc_hd__conb_1
 set enable_leaf_cell sky130_fd_sc_hd__buf_8
 set enable_trunk_cell sky130_fd_sc_hd__buf_16
 set setup_margin 0.05
