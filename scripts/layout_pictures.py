@@ -22,6 +22,7 @@ SMALL_UNIT = 20                   # cells; units below this share one colour
 CLOCK_COLORS = {"core_clk": 0xff8c00, "l1_clk": 0x00e5ff, "l5_clk": 0xff40ff, "host_clk": 0x40ff40,
                 "scan_clk": 0xffff00}
 BUFFER_CELL = re.compile(r"__(clk)?(buf|inv|dlygate|clkdlybuf)")
+CLOCK_GATE_CELL = re.compile(r"__sdlclkp_")
 SKIPPED_CELL = re.compile(r"__(tapvpwrvgnd|fill|decap)_")
 
 # LEF SIZES
@@ -179,8 +180,9 @@ if picture == "placement":
     title = "trk placement by unit"
 else:
     # CLOCK TREES
-    # Each clock is followed from its pin through buffers and inverters to the registers and macros. The functional
-    # clocks also pass their clock mux, while scan_clk stops at the muxes, so its own part is the feeds into them.
+    # Each clock is followed from its pin through buffers, inverters and the SRAM clock gates to the registers and
+    # macros. The functional clocks also pass their clock mux, while scan_clk stops at the muxes, so its own part is
+    # the feeds into them.
     tree_nets = {}
     tree_cells = set()
     for clock in CLOCK_COLORS:
@@ -197,9 +199,10 @@ else:
             for inst, pin in nets[net][0]:
                 if inst == "PIN" or inst not in cells:
                     continue
-                if inst == mux or (pin == "A" and BUFFER_CELL.search(cells[inst][0])):
+                if inst == mux or (pin == "A" and BUFFER_CELL.search(cells[inst][0])) \
+                        or (pin == "CLK" and CLOCK_GATE_CELL.search(cells[inst][0])):
                     tree_cells.add(inst)
-                    for output in ("X", "Y"):
+                    for output in ("X", "Y", "GCLK"):
                         if (inst, output) in net_of_pin:
                             pending.append(net_of_pin[(inst, output)])
         if clock != "scan_clk" and mux not in tree_cells:
