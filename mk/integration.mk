@@ -62,7 +62,7 @@ integration-tables-test:
 	sed -i -f tests/cases/interfaces_port_worse.sed $(INTEGRATION_TEST)/port_worse/interfaces_func_ss_100C_1v60.log
 	! $(call integration_tables,$(INTEGRATION_TEST)/port_worse,$(INTEGRATION_TEST)/port_worse.rst) \
 	    > $(INTEGRATION_TEST)/port_worse.txt 2>&1
-	grep -q '^FAIL func ss_100C_1v60 result_in hold: our session finds -1.000 ns .* worse than the sign-off' \
+	grep -q -E '^FAIL func ss_100C_1v60 result_in hold: our session finds -1.000 ns (.* worse than the sign-off|from the ports, the sign-off.s endpoint record)' \
 	    $(INTEGRATION_TEST)/port_worse.txt
 	test ! -e $(INTEGRATION_TEST)/port_worse.rst
 	ln -s $(abspath $(SIGNOFF_OUT))/report.json $(abspath $(SIGNOFF_OUT))/timing $(INTEGRATION_TEST)/signoff/

@@ -398,6 +398,8 @@ for mode in MODES:
             elif read:
                 sram_read[mode, corner, read.group(1)] = (float(read.group(2)), float(read.group(3)),
                                                          float(read.group(4)), read.group(5))
+            elif mode == "shift" and re.match(r"^sram read (setup|hold) none: no macro is clocked in mode shift$", line):
+                sram_read[mode, corner, line.split()[2]] = None
             elif line == f"INTERFACES MEASURED: mode {mode}, corner {corner}":
                 measured = True
             else:
