@@ -389,7 +389,10 @@ Size
 The first estimate was about 38,000 cells. At TAPS 6, the smallest setting, synthesis gives 46,223 cells and the routed
 layout of release 1.2 holds 59,386 standard cells, taps and fill aside (run 25, ``make cell-classes``), against 64,388
 in release 1.1 (run 21). The context engine, with its shared multiplier, divider and CORDIC, is two fifths of the
-logic, and the code generators and the correlator each about a seventh.
+logic, and the code generators and the correlator each about a seventh. Release 1.3 synthesizes to 46,335 cells, the
+112 more being the SRAM clock gates and their selects, and its layout holds 59,177 (run 33), since the clock tree
+stage no longer repairs paths that meet their margin and scan_en's tree holds 375 buffers instead of 761 (runs 29 to
+31).
 
 .. list-table:: Cells by unit and by layout step (runs 21 and 25)
    :header-rows: 1

@@ -1,6 +1,169 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of ``trk`` is the routed layout of run 33, built by ``make signoff SIGNOFF_ARGS=--record THREADS=6`` from a
+clean clone of 4e79147, on the RTL of 6d0c515, in floorplan F and the frozen outline of release 1.2. It is a power
+release. The sign-off command passed on it with all 29 checks, with the power goal of 90 mW among its checks: the
+workload draws 74.32 mW at ss_100C_1v60, against 114.07 mW in release 1.2. Every release 1.2 target holds, and the
+layout holds 59,177 standard cells against release 1.2's 59,386. The release run of the command, run 34, passed with 30
+checks, compared the record and set the release flag.
+
+What changed from 1.2, and why:
+
+- The RTL was opened on run 25's power split, which put 38.07 mW of the 114.07 mW in the SRAM models, nearly all of it
+  in their clock pins at 13.8 pJ an edge, selected or not. Each clocked SRAM pin (port 0 of the seven rings, both ports
+  of the two context RAMs) now takes its clock through an integrated clock gate enabled by its select, and the rings'
+  unused port 1 clock is tied low (6d0c515). On the workload the gates open in 4.3% of the cycles for an L1 ring, 2.2%
+  for an L5 ring and 0.1 to 0.3% for a context RAM port. The macros' models draw 0.61 mW.
+- The clock tree stage holds the gates out of the core tree with their pins and places them beside the root, so that
+  each pin's line of inverters stops with its gate. The gates' tied test enables get tie cells beside them (run 32).
+- The scan enable tree is rebuilt at the clock tree stage as clusters of 24 pins by location, 375 buffers in three
+  levels where placement's repair had grown 761 chained buffers, and the clock tree stage repairs setup only where a
+  path misses its margin (runs 29 to 31). Both keep the layout under release 1.2's cell count.
+- Register groups are not gated. Gates on 13 groups saved 3.6 mW more, but the tree builder balanced every branch to
+  the gated ones and scan_clk reached 3.48 ns; of seven trees tried for them, the one that met 3.0 ns on estimates cost
+  3,300 cells (runs 27 and 28).
+- New own checks: ``gating`` (enabled shares on the workload), ``gating-timing`` (the gates' enables) and
+  ``gating-mutants``; the clock check counts unclocked SRAM pins apart and fails on a used pin without core_clk.
+
+Some figures moved within their limits: setup from +0.968 to +0.293 ns, since the clock tree stage no longer repairs
+paths that meet their margin, and the result-stream registers from 3.155 to 3.208 ns to 3.196 to 3.235 ns.
+
+Before and after (``runs/33_release_1_3_signoff.rst`` has the full table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 25)
+     - Release 1.3 (run 33)
+   * - Power on the workload, ss (mW)
+     - 114.07
+     - 74.32
+   * - SRAM models, nine macros (mW)
+     - 38.07
+     - 0.61
+   * - Clock network (mW)
+     - 14.68
+     - 12.38
+   * - scan_clk over four trees, shift, ss (ns)
+     - 2.337 to 2.781, skew 0.444
+     - 2.437 to 2.668 ns, skew 0.231 ns
+   * - core_clk, func, ss (ns)
+     - 2.918 to 3.362, skew 0.443
+     - 2.897 to 3.282 ns, skew 0.385 ns
+   * - Standard cells in the layout, taps and fill aside
+     - 59,386
+     - 59,177
+   * - Setup, hold (ns)
+     - +0.968, +0.119
+     - +0.293, +0.143
+
+Deliverables
+~~~~~~~~~~~~
+
+``make handoff HANDOFF_RUN="run 33"``, packed from run 33's build in its clean clone, checked the files as for
+1.2: the LEF matched the GDS on all 147 pins, the timing models matched flat timing within 20 ps or 5%, and each
+hand-off SDC gave the same worst setup and hold slack, overall and by port, as the committed constraints, to 0.0 ps.
+The timing models are written from the layout with its SRAM clock gates, so every arc through a macro carries its gate
+and line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256 (first 16 digits)
+   * - ``trk.gds``
+     - 147,318,272
+     - 9940181aa8427b6c
+   * - ``trk.lef``
+     - 81,078
+     - dbbf2ef4eb5a98cd
+   * - ``trk.v``
+     - 13,490,200
+     - 821fddc8a5b02262
+   * - ``trk.def``
+     - 122,482,440
+     - 09714990b511ab7c
+   * - ``trk.odb``
+     - 253,266,973
+     - ed37ac23356fb1ee
+   * - ``trk__ss_100C_1v60.lib``
+     - 341,844
+     - 19b8cb741cbc922b
+   * - ``trk__tt_025C_1v80.lib``
+     - 381,139
+     - e5ad746512491d9e
+   * - ``trk__ff_n40C_1v95.lib``
+     - 389,785
+     - d68f6c2601ed0549
+   * - ``trk.ss_100C_1v60.spef``
+     - 107,169,499
+     - bc6c4df26b1f8836
+   * - ``trk.tt_025C_1v80.spef``
+     - 105,783,423
+     - 883b00416087d8d0
+   * - ``trk.ff_n40C_1v95.spef``
+     - 104,733,190
+     - 9683fbbb0ae9d0ba
+   * - ``trk.func.ss_100C_1v60.sdc``, ``trk.func.tt_025C_1v80.sdc``, ``trk.func.ff_n40C_1v95.sdc``
+     - 7,193, 7,220 and 7,286
+     - f86a5f491a122ce8, c5e2dc834fa05207, 1db4ea9ae17c8dd5
+   * - ``trk.shift.ss_100C_1v60.sdc``, ``trk.shift.tt_025C_1v80.sdc``, ``trk.shift.ff_n40C_1v95.sdc``
+     - 2,318, 2,325 and 2,299
+     - af728a30db216c84, 3fed5d5869c3d5b4, 3ad058f018d3f857
+
+Deciding runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - 32
+     - ``make signoff SIGNOFF_ARGS=--record``, clean clone of d0d2b6d, six threads
+     - SIGNOFF FAIL: electrical, 24 pins on the macro gates' tied test enables over the slew limit; all else passed
+   * - 33
+     - ``make signoff SIGNOFF_ARGS=--record``, clean clone of 4e79147, six threads
+     - SIGNOFF PASS, 29 checks, the power goal among them; own checks pass but for the cell count against 52,000
+       (59,177)
+   * - 34
+     - ``signoff run signoff/trk.toml --release`` on run 33's build
+     - SIGNOFF PASS, 30 checks, the record's 17 figures compared; release flag set in the report
+
+Open items
+~~~~~~~~~~
+
+- Cell count: 59,177 standard cells in the layout against release 1.1's target of 52,000 (run 33).
+- Register clock gating: 3.6 mW in the flops of 13 groups, for a tree that starts each gated branch early enough
+  without holding its flops apart from their neighbours (runs 27 and 28).
+- Capture mode is neither timed nor simulated, and no test patterns or scan definition file are delivered.
+- Tracking quality of the bench's loop gains across 10 s gaps is not shown, and the NavIC L1 code rests on a public
+  transcription, not on the ICD's first chips.
+- Every figure that passes through an SRAM macro rests on its typical view with the constraints' derates, and the
+  macros' power on their models plus 4.0 mW each.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.3 rebuilds from a clean clone of 4e79147 or any later commit that leaves ``rtl/``, ``constraints/``, ``flow/``
+and ``tools/`` as they are there, at six threads, with the steps below in its own build folder. Release 1.2 rebuilds
+from 77218e4, release 1.1 from 5b16e9a and release 1.0 from dd92a3b, each at eight threads as its section says.
+
+.. code-block:: sh
+
+   mkdir -p /var/cache/trk && ln -s /var/cache/trk build
+   make signoff SIGNOFF_ARGS=--record THREADS=6
+   make handoff HANDOFF_RUN="run N"
+   make gray-report timing-summary integration-tables pictures layout-picture REPORT_RUN="run N" INTEGRATION_RUN="run N"
+   signoff run signoff/trk.toml --release -D build=build/flow --out build/signoff/release
+
 Release 1.2
 -----------
 
@@ -149,9 +312,9 @@ Open items
 Rebuilding
 ~~~~~~~~~~
 
-Release 1.2 rebuilds from a clean clone of 77218e4 or any later commit that leaves ``rtl/``, ``constraints/``,
-``flow/`` and ``tools/`` as they are there, release 1.1 from a clean clone of 5b16e9a, and release 1.0 from a clean
-clone of dd92a3b, each with the steps below in its own build folder.
+Release 1.2 rebuilds from a clean clone of 77218e4 or any later commit up to d35a0c7, which leave ``rtl/``,
+``constraints/``, ``flow/`` and ``tools/`` as they are there, release 1.1 from a clean clone of 5b16e9a, and release
+1.0 from a clean clone of dd92a3b, each with the steps below in its own build folder.
 
 .. code-block:: sh
 

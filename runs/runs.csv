@@ -26,3 +26,11 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 24_floorplan_f_routed,2026-12-21,77218e4,ECO stage (flow extraction),0.182,0.000,0.137,0,0,659759,46223,"floorplan F routed: scan_clk 2.222 to 2.612 ns (release 1.1: 2.706 to 3.046); 59,386 layout cells; worst setup is the flow's Gray bound, core_clk +0.93"
 25_release_1_2_signoff,2026-12-21,77218e4,sign-off (full),0.968,0.000,0.119,0,0,659759,46223,"make signoff --record from a clean clone; SIGNOFF PASS (29 checks, die-area goal met); own checks pass but the cell count (59,386 over 52,000); scan_clk 2.337 to 2.781 ns, skew 0.444; result-stream registers 3.155 to 3.208 ns"
 26_release_1_2_run,2026-12-21,b253e26 (build of 77218e4),sign-off (full; --release),0.968,0.000,0.119,0,0,659759,46223,"signoff run --release on run 25's build: SIGNOFF PASS (30 checks, record's 17 figures within limits, release flag set); the own cell count miss (59,386) is not among the command's checks"
+27_register_gating_trial,2026-12-21,d35a0c7 + macro and register clock gates,sign-off (parasitics; power and clocks only),,,,,,645657,46593,"macro gates and 13 register-group gates: power 70.14 mW (114.07 in run 25), but the tree builder deepened the core tree to balance the gated branches: scan_clk 3.480 ns and core_clk 3.567 ns on sign-off parasitics, over their limits; 60,317 layout cells"
+28_register_gate_trees,2026-12-21,d35a0c7 + register gates in slices of 24 and tree variants,clock trees (placement estimates); one variant through the ECO stage,,,,,,,46828,"seven trees for register gates: scan_clk 3.17 to 3.29 ns with the tree builder's own handling, 2.73 ns with a line of inverters from the root to each gate's flops, but that layout held 62,722 cells (1,056 hold buffers); 2.71 ns without register gates"
+29_macro_gating,2026-12-21,6d0c515 (macro gates alone),sign-off (parasitics; slack power clocks only),0.667,0.000,0.117,,,656049,46335,"macro gates only: power 74.40 mW (macro models 38.07 to 0.61 mW); scan_clk 2.429 to 2.719 ns, core_clk 2.882 to 3.328 ns; 60,392 layout cells, the clock tree stage's setup repair adding some 2,100 at positive slack"
+30_clock_tree_repair,2026-12-21,6d0c515 + setup repair at the tree stage only on a miss,ECO stage (flow extraction),0.285,0.000,0.457,,,646310,46335,"run 29's placement; no setup repair at the tree stage (+0.061 ns at its start); 59,498 layout cells, 112 over release 1.2; scan_en's 761 chained buffers named as the larger cause"
+31_scan_enable_tree,2026-12-21,a102498,ECO stage (flow extraction),0.287,0.000,0.150,,,647069,46335,"scan_en rebuilt as a tree of 375 buffers from its 8,597 pins (761 before); 59,135 layout cells; scan_clk 2.342 to 2.576 ns and core_clk 2.804 to 3.167 ns on the flow's estimates"
+32_release_1_3_first_signoff,2026-12-21,d0d2b6d,sign-off (full),0.303,0.000,0.137,0,0,647069,46335,"make signoff --record from a clean clone: SIGNOFF FAIL on electrical alone (24 pins on the macro gates' tied test enables slewing up to 1.66 ns against 0.75 ns); power 74.33 mW; own checks pass but the cell count (59,135 over 52,000)"
+33_release_1_3_signoff,2026-12-21,4e79147,sign-off (full),0.293,0.000,0.143,0,0,647048,46335,"make signoff --record from a clean clone: SIGNOFF PASS (29 checks, power goal of 90 mW met at 74.32 mW); own checks pass but the cell count (59,177 over 52,000; under release 1.2's 59,386); scan_clk 2.437 to 2.668 ns, skew 0.231; result-stream registers 3.196 to 3.235 ns"
+34_release_1_3_run,2026-12-21,4e79147 (run 33's build),sign-off (full; --release),0.293,0.000,0.143,0,0,647048,46335,"signoff run --release on run 33's build: SIGNOFF PASS (30 checks, the record's 17 figures within limits, release flag set); the own cell count miss (59,177 over 52,000) is not among the command's checks"

@@ -1,16 +1,16 @@
 name,figure,value
 trk,bench_rotation_2ms_cycles,18788
 trk,bench_rotation_qms_cycles,2668
-trk,cell_area_um2,659759
+trk,cell_area_um2,647048
 trk,core_area_um2,6.19689e+06
 trk,die_area_um2,6.39312e+06
 trk,excepted_endpoints,730
 trk,exceptions,24
-trk,hold_slack_ns,0.118679
+trk,hold_slack_ns,0.143082
 trk,max_delays_ns,16
 trk,period_ns,12.2189
-trk,power_mw,114.071
-trk,setup_slack_ns,0.967853
-trk,synth_cells,46223
-trk,timed_endpoints,45687
-trk,wire_length_um,4.13235e+06
+trk,power_mw,74.3172
+trk,setup_slack_ns,0.293451
+trk,synth_cells,46335
+trk,timed_endpoints,45082
+trk,wire_length_um,4.06301e+06
