@@ -197,21 +197,116 @@ launching flop's clock. The latch is transparent while that clock is low, so the
 the next tree gets half a cycle of hold margin. No chain ends on a synchronizer's first stage. In run 21 the chains
 held 1,074 or 1,075 flops each, 8,597 in all, with six lockup latches.
 
-Shift mode runs as follows:
+A test session runs in the steps below. Every pin not named keeps the value of the step before. The four functional
+clock pins (core_clk, l1_clk, l5_clk, host_clk) are held low from the first step to the last.
 
-- scan_mode and scan_en are high for the whole of shift, and the four reset pins are held inactive (high). The reset
-  synchronizers' flops are on the chains and still take their pin's reset.
-- scan_mode selects scan_clk at the clock mux of each domain, holds every reset synchronizer's output inactive and
-  deselects the SRAMs, whose clock gates then stay shut. scan_en selects the scan input of every flop.
-- scan_clk runs at 25 MHz at most. scan_in is sampled and scan_out changes on its rising edge, within the 16 ns budgets
-  above.
-- The clock muxes are plain multiplexers (``clock_mux``), not glitch-free switches, so scan_mode must change only while
-  the clocks at the muxes are stopped.
+.. list-table:: Scan test protocol
+   :header-rows: 1
+   :widths: 12 9 8 22 14 35
 
-A flush of every chain is simulated on the routed netlist in shift mode (``make checks``). A capture cycle, with
-scan_mode high and scan_en low, is not a mode of the constraints, so capture is not timed, and no test patterns have
-been generated for the block. The hand-off has no scan definition file, so the chain order is traced in the netlist
-from each scan_in to its scan_out.
+   * - Step
+     - scan_mode
+     - scan_en
+     - scan_clk
+     - Reset pins
+     - State
+   * - Enter test
+     - 0 to 1
+     - 1
+     - held low
+     - high
+     - Every clock at the muxes is low while scan_mode rises, because the muxes are not glitch-free. scan_mode then
+       holds each reset synchronizer's output inactive and deselects the SRAMs, whose clock gates stay shut. The
+       SRAMs keep their contents, and their read ports hold the last word read (unknown after power-up).
+   * - Load
+     - 1
+     - 1
+     - 1,075 pulses
+     - high
+     - Each chain shifts from scan_in to scan_out on the rising edge. The lockup latches add no cycle.
+   * - Capture
+     - 1
+     - 1 to 0 to 1
+     - one pulse
+     - high
+     - scan_en falls with scan_clk low and at least one period (40 ns) before the capture edge, so that its tree has
+       settled, and rises again at least one period after it. The functional inputs are applied before the edge and
+       the outputs are strobed before it. Every flop takes its functional D input. The SRAMs are not clocked.
+   * - Unload
+     - 1
+     - 1
+     - 1,075 pulses
+     - high
+     - As load. The next pattern's load overlaps the unload.
+   * - Leave test
+     - 1 to 0
+     - 1 to 0
+     - held low
+     - high, then low
+     - scan_mode falls with every clock at the muxes low. The flops hold test data, so every domain must then be
+       reset with its clock running (at least 250 ns) before the block is used. The SRAM contents are those from before
+       the session, since no macro is clocked in test.
+
+The constraints have three modes:
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clock and ports
+   * - ``func``
+     - 0
+     - 0
+     - the four functional clocks, with the budgets above
+   * - ``shift``
+     - 1
+     - 1
+     - scan_clk at 25 MHz at every root, every port at 40% of the period
+   * - ``capture``
+     - 1
+     - 0
+     - as shift
+
+Capture puts all four trees on scan_clk, so it times as single-clock paths what func leaves to the synchronizers and
+bounds: the Gray pointers into their first synchronizer stages, the FIFO words into the core, and the host request,
+acknowledge and held data. It also times the lane and host inputs into their first flops with a minimum input delay
+of zero. It leaves untimed the SRAM pins, since no clock reaches a deselected macro, and the reset nets behind each
+synchronizer, which scan_mode holds inactive. The scan data pins are timed as in shift.
+
+The SRAM read ports hold their last word in test, so the flops that take read data through logic within one cycle
+capture a value that the pattern does not control. They are listed under SRAM observability in :doc:`plan`, and the
+logic in front of each macro's pins is neither observed nor controlled by a capture.
+
+The hand-off gives the chains in ``trk.scandef``, a DEF 5.8 file that holds only a SCANCHAINS section. It is written
+from the placement in which the chains were stitched, with every instance named as in the COMPONENTS of the routed
+DEF. Each chain (chain0 to chain7) starts at pin scan_in[n] and stops at scan_out[n], and its ORDERED list begins with
+the element nearest scan_in. A flop is listed as ``( IN SCD ) ( OUT Q )`` and a lockup latch as ``( IN D ) ( OUT Q )``.
+Buffers and inverters that repair put on the links are not listed. Comment lines ahead of each chain give its
+figures, with positions counted over the chain's flops from 0 at scan_in:
+
+.. list-table:: Scan definition comments
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``# chainN length L``
+     - the chain holds L flops
+   * - ``# chainN segment DOMAIN FIRST COUNT``
+     - COUNT flops from position FIRST are clocked from DOMAIN (core_clk, l1_clk, l5_clk or host_clk), named by the
+       functional clock mux at the root of their tree, in chain order
+   * - ``# chainN lockup NAME POSITION``
+     - lockup latch NAME sits ahead of the flop at POSITION, the first flop of the next segment
+   * - ``# chainN inverted NAME``
+     - the link into NAME, or into scan_out[n], passes an odd number of inverters
+
+``make scan-def-check`` traces every chain back from scan_out[n] in the routed netlist and compares it with the file,
+and the hand-off repeats this on its own netlist.
+
+A flush of every chain and a capture cycle are simulated on the routed netlist (``make checks``). No test patterns
+have been generated for the block.
 
 SRAM timing
 -----------

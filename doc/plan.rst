@@ -45,7 +45,7 @@ Clocks, resets and modes
      - 20.8333
      - 0.625 / 0.05
    * - scan_clk
-     - test controller, shift only
+     - test controller, shift and capture
      - 25 MHz
      - 40.0
      - 1.2 / 0.05
@@ -58,10 +58,12 @@ its own active-low reset (core_rst_n, l1_rst_n, l5_rst_n, host_rst_n), asserted 
 two-flop ``reset_sync`` of its own clock. The synchronizer's output is held inactive while scan_mode is high, so that
 shifting through its flops resets nothing, and the test controller holds the reset pins inactive during shift.
 
-We have two modes:
+We have three modes:
 
 - ``func``: scan_mode = 0, scan_en = 0.
 - ``shift``: scan_mode = 1, scan_en = 1. Every flop shifts on scan_clk through its domain's mux and tree.
+- ``capture``: scan_mode = 1, scan_en = 0. One scan_clk edge between a load and an unload, on which every flop takes
+  its functional input (see Test).
 
 A reset pulse must last at least four cycles of the slowest clock that it reaches (250 ns for anything that touches the
 L1 lane), because the lane FIFO resets both of its sides through synchronizers. What a reset of one domain alone does is
@@ -745,10 +747,80 @@ Test
 Scan uses mux flops in eight chains of at most 1,600 flops, with lengths within 10%, stitched by placement. A chain
 crosses from one clock tree to another only through a lockup latch, and none ends on a synchronizer's first stage. The
 only clock gates are the SRAMs', whose test enables are tied low, since scan_mode deselects the macros in both scan
-modes. A scan shift simulation flushes every chain, and a four-state simulation shows no control output unknown after
-reset.
+modes. A scan shift simulation flushes every chain, a capture simulation checks one capture cycle of every flop, and a
+four-state simulation shows no control output unknown after reset.
 
 scan_en drives all 8,597 scan enable pins. Placement's repair grew it as chains of buffers along long wires, 761 cells
 with 8 to 15 loads each (run 30), so the clock tree stage rebuilds it from the pins up: clusters by location of at most
 24 pins, each driven by a buf_8 at its middle, and clusters of 24 of those under buf_16s, 375 buffers in three levels,
 to which the repair of the test control trees adds some 100 on the longest nets (run 31).
+
+Capture cycle
+~~~~~~~~~~~~~
+
+The tester's sequence (enter test with the clocks stopped, load, one capture pulse, unload, leave test and reset) is
+given with the pins' values in :doc:`integration` (Scan test). In the capture cycle scan_mode is high and scan_en low, so
+all four trees hang from scan_clk and every flop takes its functional D input. Paths between the former domains then
+become ordinary paths of one clock, launched and captured through two trees whose arrivals differ by up to the
+scan_clk skew (0.231 ns in run 33). A short path there, such as a Gray pointer bit into its first synchronizer stage,
+needs hold margin that func never asks for, since func bounds it with a maximum delay and no hold check.
+
+The ``capture`` mode of the constraints times this cycle:
+
+- scan_mode = 1 and scan_en = 0 by case analysis;
+- scan_clk at 40.0 ns at every root, with 0.05 ns of hold and 1.2 ns of setup uncertainty, the shift's figures;
+- every port at 40% of the period against scan_clk's mean arrival, as in shift.
+
+The locked limits cover the requirements' two modes, so the capture clock and port limits are stated in the sign-off
+configuration itself. The crossing entries of the resets that hold in func only keep ``modes = ["func"]``, and the
+test modes share one entry for the reset pins.
+
+Capture times what neither func nor shift does:
+
+- hold and setup on every functional path between two former domains (the Gray pointers into their first stages, the
+  FIFO words and handshakes into the core, the host request, acknowledge and held data);
+- the lane and host inputs into their first flops with a minimum input delay of zero, where func gives the lanes 8.0
+  and 3.0 ns against their own clocks;
+- the functional side of each lockup latch.
+
+It leaves untimed:
+
+- the SRAM pins. scan_mode deselects every macro and so shuts its clock gates, so no clock reaches a macro pin;
+- the reset nets behind each synchronizer, which scan_mode holds inactive.
+
+The flow repairs capture hold after func and shift in every stage that repairs hold (clock tree, global route and
+ECO). The capture scenes are added at both corners once the other repair is done, and hold is repaired again with
+every scene loaded. The repair keeps every setup check of every scene above zero, and each stage writes func's setup
+and the capture paths by class before and after it (``capture_*.txt``). The cells that this pass adds are renamed
+``capture_hold_STAGE_N`` and counted as a class of their own.
+
+SRAM observability
+~~~~~~~~~~~~~~~~~~
+
+In test the SRAMs are deselected and their read ports hold the last word read, which is unknown after power-up. A
+capture therefore loads an uncontrolled value into every flop whose input depends on a read port within one cycle,
+and the logic in front of the macros' pins reaches no flop at all. The capture simulation finds these flops by
+evaluating the synthesized netlist with the read ports unknown. There are 352 of them, and each is unknown after a
+capture whenever the pattern sets its load enable (run 33's netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Flops
+     - Read port
+   * - ``u_ring_l1.bank[0..1].read_word``
+     - 2 x 32
+     - L1 ring banks, port 0
+   * - ``u_ring_l5.bank[0..4].read_word``
+     - 5 x 32
+     - L5 ring banks, port 0
+   * - ``u_engine.p0_data``
+     - 64
+     - context RAMs, port 0
+   * - ``u_engine.p1_data``
+     - 64
+     - context RAMs, port 1
+
+A pattern must mask these flops at the unload that follows its capture.
+
