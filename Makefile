@@ -33,12 +33,12 @@ FLOORPLAN_KEY := $(call hash,flow/floorplan.tcl flow/settings.tcl $(LAYOUT_TOOL_
 SCAN_KEY := $(call hash,flow/scan.tcl flow/settings.tcl <(echo $(FLOORPLAN_KEY)))
 PDN_KEY := $(call hash,flow/pdn.tcl flow/settings.tcl <(echo $(SCAN_KEY)))
 PLACE_KEY := $(call hash,flow/place.tcl flow/stitch.tcl flow/picture.tcl flow/settings.tcl <(echo $(PDN_KEY)))
-CTS_KEY := $(call hash,flow/cts.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc <(echo $(PLACE_KEY)))
+CTS_KEY := $(call hash,flow/cts.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc <(echo $(PLACE_KEY)))
 ROUTE_KEY := $(call hash,flow/route.tcl flow/settings.tcl <(echo $(CTS_KEY)))
 ECO_KEY := $(call hash,flow/eco.tcl flow/antenna_check.tcl flow/settings.tcl <(echo $(ROUTE_KEY)))
 FINISH_KEY := $(call hash,flow/finish.tcl flow/layout_picture.tcl flow/settings.tcl <(echo $(ECO_KEY)))
 GDS_KEY := $(call hash,flow/stream.py <(echo $(FINISH_KEY)))
-VIEWS_KEY := $(call hash,flow/views.tcl constraints/func.sdc constraints/shift.sdc <(echo $(FINISH_KEY)))
+VIEWS_KEY := $(call hash,flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc <(echo $(FINISH_KEY)))
 STALE := $(foreach pair,kit:$(KIT_KEY) synth:$(SYNTH_KEY) floorplan:$(FLOORPLAN_KEY) scan:$(SCAN_KEY) pdn:$(PDN_KEY) place:$(PLACE_KEY) \
     cts:$(CTS_KEY) route:$(ROUTE_KEY) eco:$(ECO_KEY) finish:$(FINISH_KEY) gds:$(GDS_KEY) views:$(VIEWS_KEY),\
     $(if $(filter $(lastword $(subst :, ,$(pair))),$(shell cat $(BUILD)/$(firstword $(subst :, ,$(pair)))/key 2>/dev/null)),,\
@@ -258,7 +258,7 @@ reset-x-test:
 
 clock-trees: $(CHECK_STAGE)
 	mkdir -p $(CHECKS)
-	status=0; $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),\
+	status=0; $(foreach mode,func shift capture,$(foreach corner,$(CHECK_CORNERS),\
 	    $(call own_timing,scripts/clock_latency.tcl,$(mode),$(corner),$(CHECKS)/clocks_$(mode)_$(corner).log) || status=1; \
 	    $(call show_timing,$(CHECKS)/clocks_$(mode)_$(corner).log);)) exit $$status
 

@@ -565,6 +565,7 @@ if {[sta::worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin
+repair_capture_hold cts
 
 # TEST CONTROL TREES
 # scan_en and scan_mode are held by case analysis in both modes, so the timer sees no edge on their nets and the

@@ -14,6 +14,7 @@ global_route -start_incremental
 repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+repair_capture_hold eco
 
 # TEST CONTROL TREES
 # scan_en and scan_mode are held by case analysis in both modes, so the repairs above see no slew on their trees,

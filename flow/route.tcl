@@ -24,6 +24,7 @@ global_route -start_incremental
 repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+repair_capture_hold route
 detailed_placement
 global_route -end_incremental
 

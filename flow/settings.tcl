@@ -223,6 +223,121 @@ proc read_modes {roles} {
     set_mode [lindex $::mode_sdc 0]_[lindex $roles 0]
 }
 
+# CAPTURE MODE
+# The capture cycle puts all four trees on scan_clk, so paths between former domains get a hold check there and
+# nowhere else. Its scenes join after the func and shift hold repair, and the buffers that its own repair adds
+# are renamed capture_hold_STAGE_N to be counted apart. Hold repair keeps every setup check of every scene.
+set capture_sdc constraints/capture.sdc
+
+proc add_capture_scenes {roles} {
+    set libraries [dict create slow $::slow_lib fast $::fast_lib typical $::typical_lib]
+    set sram_libs [glob $::build/kit/*.lib]
+    foreach role $roles {
+        set ::env(SIGNOFF_ROLE) $role
+        read_sdc -mode capture_$role $::capture_sdc
+        set_mode capture_$role
+        if {$::clock_tree_built} {
+            set_propagated_clock [all_clocks]
+        }
+        define_scene capture_$role -mode capture_$role -liberty [concat [dict get $libraries $role] $sram_libs]
+    }
+    set_mode [lindex $::mode_sdc 0]_[lindex $roles 0]
+}
+
+# Each register's former domain is the functional clock mux at the root of its tree. The database escapes the
+# brackets in a name, and the timer does not.
+proc sink_domains {} {
+    set domains [dict create]
+    foreach domain {core l1 l5 host} {
+        set mux [[ord::get_db_block] findInst u_${domain}_clk_mux.u_mux]
+        foreach pin [tree_sinks [[$mux findITerm X] getNet]] {
+            dict set domains [string map {\\ {}} [file dirname $pin]] $domain
+        }
+    }
+    return $domains
+}
+
+# Capture hold paths under a slack, the worst to each endpoint, by class: into a scan data pin (as in shift), into
+# or out of a lockup latch, from an input port, between two former domains, or within one. The scene's own worst
+# hold slack is printed beside them, and a search that misses it is flagged.
+proc report_capture_paths {file title scenes {slack_max 0.2}} {
+    set domains [sink_domains]
+    set classes {scan lockup port between within}
+    set channel [open $file w]
+    puts $channel $title
+    foreach scene $scenes {
+        set scene_worst [sta::worst_slack -min -scene $scene]
+        set counts [dict create]
+        set worst [dict create]
+        set lines [dict create]
+        foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $slack_max] {
+            set slack [get_property $path slack]
+            set from [get_full_name [get_property $path startpoint]]
+            set to [get_full_name [get_property $path endpoint]]
+            set from_inst [file dirname $from]
+            set to_inst [file dirname $to]
+            set from_domain [expr {[dict exists $domains $from_inst] ? [dict get $domains $from_inst] : "-"}]
+            set to_domain [expr {[dict exists $domains $to_inst] ? [dict get $domains $to_inst] : "-"}]
+            if {[file tail $to] eq "SCD"} {
+                set class scan
+            } elseif {[string match scan_lockup_* $to_inst] || [string match scan_lockup_* $from_inst]} {
+                set class lockup
+            } elseif {$from_inst eq "."} {
+                set class port
+            } elseif {$from_domain ne $to_domain} {
+                set class between
+            } else {
+                set class within
+            }
+            dict incr counts $class
+            if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
+                dict set worst $class $slack
+            }
+            if {[llength [dict get [dict merge [dict create $class {}] $lines] $class]] < 8} {
+                dict lappend lines $class [format "  %8.3f  %-7s %-4s %-4s %s -> %s" $slack $class $from_domain $to_domain $from $to]
+            }
+        }
+        set found [tcl::mathfunc::min 1e9 {*}[dict values $worst]]
+        puts $channel [format "%-13s worst_hold_ns %.3f%s" $scene $scene_worst \
+            [expr {$scene_worst < $slack_max && $found > $scene_worst + 0.001 ? "  MISSED by the path search" : ""}]]
+        foreach class $classes {
+            puts $channel [format "%-13s %-8s endpoints_under_%.2f_ns %6d  worst_hold_ns %s" $scene $class $slack_max \
+                [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}] \
+                [expr {[dict exists $worst $class] ? [format %.3f [dict get $worst $class]] : "none"}]]
+        }
+        foreach class $classes {
+            if {[dict exists $lines $class]} {
+                puts $channel [join [dict get $lines $class] \n]
+            }
+        }
+    }
+    close $channel
+}
+
+proc repair_capture_hold {stage} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    add_capture_scenes {slow fast}
+    report_capture_paths $::build/$stage/capture_before.txt "capture hold paths before their repair, $stage stage" \
+        {capture_slow capture_fast}
+    report_scenes $::build/$stage/capture_setup_before.txt "before the capture hold repair"
+    repair_timing -hold -hold_margin $::hold_margin
+    set index 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            $inst rename capture_hold_${stage}_[incr index]
+        }
+    }
+    puts "$stage: $index cells added by the capture hold repair"
+    report_capture_paths $::build/$stage/capture_after.txt "capture hold paths after their repair, $stage stage" \
+        {capture_slow capture_fast}
+    report_scenes $::build/$stage/capture_setup_after.txt "after the capture hold repair"
+}
+
 proc report_scenes {file title} {
     set channel [open $file w]
     puts $channel $title

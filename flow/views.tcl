@@ -41,7 +41,9 @@ if {$role eq "slow"} {
     write_verilog -remove_cells $fill_cells $views/$design.v
     write_sdc -map_hpins $views/$design.func.sdc
 
-    # Reading a named mode clears the unnamed one, so the shift constraints come after func is written.
+    # Reading a named mode clears the unnamed one, so the test modes' constraints come after func is written.
     read_sdc -mode shift constraints/shift.sdc
     write_sdc -mode shift -map_hpins $views/$design.shift.sdc
+    read_sdc -mode capture constraints/capture.sdc
+    write_sdc -mode capture -map_hpins $views/$design.capture.sdc
 }

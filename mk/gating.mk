@@ -43,7 +43,7 @@ gating-test:
 .PHONY: gating-timing gating-timing-test
 gating-timing: $(CHECK_STAGE)
 	mkdir -p $(CHECKS)
-	status=0; $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),\
+	status=0; $(foreach mode,func shift capture,$(foreach corner,$(CHECK_CORNERS),\
 	    $(call own_timing,scripts/gating_timing.tcl,$(mode),$(corner),$(CHECKS)/gating_$(mode)_$(corner).log) || status=1; \
 	    $(call show_timing,$(CHECKS)/gating_$(mode)_$(corner).log);)) exit $$status
 

@@ -10,7 +10,7 @@ HANDOFF_RUN ?=
 HANDOFF_CHECKS = $(HANDOFF_OUT)/checks
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_TIMED_CORNERS = ss_100C_1v60 ff_n40C_1v95
-HANDOFF_MODES = func shift
+HANDOFF_MODES = func shift capture
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP).$(mode).$(corner).sdc))
 HANDOFF_FILES = $(TOP).odb $(TOP).def $(TOP).gds $(TOP).lef $(TOP).v $(HANDOFF_SDC) \
     $(foreach corner,$(HANDOFF_CORNERS),$(TOP)__$(corner).lib $(TOP).$(corner).spef)

@@ -12,7 +12,7 @@ INTEGRATION_COMMIT = $(shell git describe --always --dirty)
 INTEGRATION_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 INTEGRATION_INPUTS = $(INTEGRATION_DEF) $(INTEGRATION_DB) $(SIGNOFF_OUT)/report.json \
     $(foreach corner,$(INTEGRATION_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef) \
-    $(foreach mode,func shift,$(foreach corner,$(INTEGRATION_CORNERS),$(SIGNOFF_OUT)/timing/$(mode)/$(corner)/sta.tsv))
+    $(foreach mode,func shift capture,$(foreach corner,$(INTEGRATION_CORNERS),$(SIGNOFF_OUT)/timing/$(mode)/$(corner)/sta.tsv))
 
 # $(1): folder of the session logs, $(2): page
 integration_tables = python3 scripts/integration_tables.py --run "$(INTEGRATION_RUN)" --commit "$(INTEGRATION_COMMIT)" \
@@ -32,7 +32,7 @@ integration-tables:
 	@status=0; for file in $(INTEGRATION_INPUTS); do \
 	    test -s $$file || { echo "integration-tables: $$file is missing or empty"; status=1; }; done; exit $$status
 	rm -rf $(INTEGRATION_LOGS) && mkdir -p $(INTEGRATION_LOGS) $(dir $(INTEGRATION_OUT))
-	$(foreach mode,func shift,$(foreach corner,$(INTEGRATION_CORNERS),\
+	$(foreach mode,func shift capture,$(foreach corner,$(INTEGRATION_CORNERS),\
 	    $(call own_timing,scripts/clock_latency.tcl,$(mode),$(corner),$(INTEGRATION_LOGS)/clocks_$(mode)_$(corner).log) || true; \
 	    $(call own_timing,scripts/interface_slack.tcl,$(mode),$(corner),$(INTEGRATION_LOGS)/interfaces_$(mode)_$(corner).log) \
 	        || { tail -5 $(INTEGRATION_LOGS)/interfaces_$(mode)_$(corner).log; exit 1; };))

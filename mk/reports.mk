@@ -1,4 +1,4 @@
-.PHONY: gray-report timing-summary timing-summary-test
+.PHONY: gray-report timing-summary timing-summary-test capture-paths
 
 # REPORT INPUTS
 # A report names the run that built its database, so REPORT_RUN has no default.
@@ -9,7 +9,7 @@ REPORT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 REPORT_LOGS ?= $(BUILD)/reports
 GRAY_REPORT ?= doc/gray_report.rst
 TIMING_SUMMARY ?= doc/timing_summary.rst
-SUMMARY_MODES = func shift
+SUMMARY_MODES = func shift capture
 SUMMARY_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # $(1): script, $(2): mode, $(3): corner, $(4): log
@@ -51,3 +51,11 @@ timing-summary-test:
 	    $(call run_timer,scripts/timing_summary.tcl,$(REPORT_LOGS)/test/timing_foreign.log)
 	grep -q '^SUMMARY FAIL: mode func, corner ss_100C_1v60, .* drivers have no parasitics' $(REPORT_LOGS)/test/timing_foreign.log
 	@echo "timing-summary-test: the missing and the foreign SPEF were caught"
+
+# CAPTURE HOLD PATHS
+# The capture mode's hold paths on the finished layout, by class, at both corners.
+capture-paths:
+	mkdir -p $(REPORT_LOGS)
+	$(foreach corner,$(CHECK_CORNERS),CAPTURE_PATHS_OUT=$(REPORT_LOGS)/capture_paths_$(corner).txt \
+	    $(call report_timing,scripts/capture_paths.tcl,capture,$(corner),$(REPORT_LOGS)/capture_paths_$(corner).log) \
+	    || { tail -5 $(REPORT_LOGS)/capture_paths_$(corner).log; exit 1; };)

@@ -83,6 +83,7 @@ set added_classes {
     buffering   {{^(rebuffer|split)\d+$}}
     remap       {{^(remap|clone)\d+$}}
     hold        {{^hold\d+$}}
+    capture_hold {{^capture_hold_(cts|route|eco)_\d+$}}
     antenna     {{^(antbuf|antload)\d+$}}
 }
 
@@ -194,6 +195,7 @@ lappend labels \
     buffering {Setup repair buffers} \
     remap {Setup repair, gates rebuilt or cloned} \
     hold {Hold buffers} \
+    capture_hold {Capture hold buffers} \
     antenna {Antenna repeaters and load gates} \
     diode {Antenna diodes} \
     tie {Tie cells}

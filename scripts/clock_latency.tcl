@@ -22,10 +22,10 @@ foreach clock $clocks {
     set static 0
     foreach pin $pins {
         set latency [get_property $pin arrival_max_rise]
-        # The rings' port 1 clock pins are tied low, and in shift mode every macro's clock gate is held shut, so the
-        # clock never arrives there.
+        # The rings' port 1 clock pins are tied low, and in both test modes every macro's clock gate is held shut, so
+        # the clock never arrives there.
         set cell [get_cells -of_objects $pin]
-        if {[string equal -nocase $latency -inf] && [get_property $cell is_memory] && ($mode eq "shift"
+        if {[string equal -nocase $latency -inf] && [get_property $cell is_memory] && ($mode in {shift capture}
                 || ([get_property $pin lib_pin_name] eq "clk1" && [string match *_32x512_* [get_property $cell ref_name]]))} {
             incr static
             continue

@@ -18,7 +18,7 @@ foreach {check property} {setup slack_max hold slack_min} {
             fail "$check of [get_full_name $pin] is not timed"
             continue
         }
-        # In shift mode scan_mode holds every select, and so every macro gate's enable, low.
+        # In both test modes scan_mode holds every select, and so every macro gate's enable, low.
         if {[string equal -nocase $slack inf]} {
             incr constant
             continue
@@ -27,7 +27,7 @@ foreach {check property} {setup slack_max hold slack_min} {
     }
     if {$constant} {
         puts "$check: $constant enables held constant, with no path to time"
-        if {$mode ne "shift"} {
+        if {$mode ni {shift capture}} {
             fail "$constant clock gate enables have no $check path in mode $mode"
         }
     }

@@ -9,8 +9,8 @@ from collections import Counter
 from decimal import ROUND_HALF_UP, Decimal
 
 CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
-MODES = ("func", "shift")
-MODE_CLOCKS = {"func": ("core_clk", "l1_clk", "l5_clk", "host_clk"), "shift": ("scan_clk",)}
+MODES = ("func", "shift", "capture")
+MODE_CLOCKS = {"func": ("core_clk", "l1_clk", "l5_clk", "host_clk"), "shift": ("scan_clk",), "capture": ("scan_clk",)}
 EDGES = ("west", "east", "south", "north")
 
 # Port groups as the interface sessions name them: direction seen from the block, ports, text
@@ -398,7 +398,7 @@ for mode in MODES:
             elif read:
                 sram_read[mode, corner, read.group(1)] = (float(read.group(2)), float(read.group(3)),
                                                          float(read.group(4)), read.group(5))
-            elif mode == "shift" and re.match(r"^sram read (setup|hold) none: no macro is clocked in mode shift$", line):
+            elif mode in ("shift", "capture") and re.match(rf"^sram read (setup|hold) none: no macro is clocked in mode {mode}$", line):
                 sram_read[mode, corner, line.split()[2]] = None
             elif line == f"INTERFACES MEASURED: mode {mode}, corner {corner}":
                 measured = True

@@ -65,8 +65,8 @@ if {![info exists sram_late] || ![info exists sram_early]} {
 }
 foreach {check derate} [list setup $sram_late hold $sram_early] {
     set path [worst_path $check [list -from $macro_clock_pins]]
-    # In shift mode scan_mode holds every macro's clock gate shut, so no path leaves a macro.
-    if {$path eq "" && $mode eq "shift"} {
+    # In both test modes scan_mode holds every macro's clock gate shut, so no path leaves a macro.
+    if {$path eq "" && $mode in {shift capture}} {
         puts "sram read $check none: no macro is clocked in mode $mode"
         continue
     }
