@@ -1,4 +1,5 @@
-.PHONY: handoff handoff-lef handoff-lef-test handoff-liberty handoff-liberty-test handoff-sdc handoff-sdc-test
+.PHONY: handoff handoff-lef handoff-lef-test handoff-liberty handoff-liberty-test handoff-sdc handoff-sdc-test \
+    handoff-scandef
 
 # HAND-OFF
 # make handoff HANDOFF_RUN="run 15" packs what make signoff left in $(BUILD) and $(SIGNOFF_OUT), and checks the views.
@@ -12,7 +13,7 @@ HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_TIMED_CORNERS = ss_100C_1v60 ff_n40C_1v95
 HANDOFF_MODES = func shift capture
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP).$(mode).$(corner).sdc))
-HANDOFF_FILES = $(TOP).odb $(TOP).def $(TOP).gds $(TOP).lef $(TOP).v $(HANDOFF_SDC) \
+HANDOFF_FILES = $(TOP).odb $(TOP).def $(TOP).gds $(TOP).lef $(TOP).v $(TOP).scandef $(HANDOFF_SDC) \
     $(foreach corner,$(HANDOFF_CORNERS),$(TOP)__$(corner).lib $(TOP).$(corner).spef)
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 PYTHON_EXE ?= python3
@@ -22,7 +23,7 @@ handoff:
 	$(if $(strip $(HANDOFF_RUN)),,$(error handoff needs HANDOFF_RUN, the run that built $(BUILD), as in HANDOFF_RUN="run 15"))
 	rm -rf $(HANDOFF_OUT) && mkdir -p $(HANDOFF_OUT)
 	cp $(BUILD)/finish/$(TOP).odb $(BUILD)/finish/$(TOP).def $(BUILD)/gds/$(TOP).gds $(HANDOFF_OUT)/
-	cp $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).v $(HANDOFF_OUT)/
+	cp $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).v $(SCANDEF) $(HANDOFF_OUT)/
 	mkdir -p $(HANDOFF_OUT)/views
 	sed '/set_driving_cell/d' constraints/func.sdc > $(HANDOFF_OUT)/views/func_undriven.sdc
 	$(foreach pair,slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95,\
@@ -45,7 +46,8 @@ handoff:
 	python3 scripts/handoff_manifest.py --out $(HANDOFF_OUT) --run "$(HANDOFF_RUN)" $(HANDOFF_FILES)
 	status=0; $(MAKE) --no-print-directory handoff-lef || status=1; \
 	    $(MAKE) --no-print-directory handoff-liberty || status=1; \
-	    $(MAKE) --no-print-directory handoff-sdc || status=1; exit $$status
+	    $(MAKE) --no-print-directory handoff-sdc || status=1; \
+	    $(MAKE) --no-print-directory handoff-scandef || status=1; exit $$status
 
 # LEF AGAINST GDS
 handoff-lef:
@@ -134,3 +136,10 @@ handoff-sdc-test:
 	grep -q "pin 'u_host.host_rdata_spare.* not found" $(HANDOFF_CHECKS)/missing_register.log
 	grep -q '^HANDOFF SDC FAIL: .* still holds .source /opt/signoff/sdc.tcl.$$' $(HANDOFF_CHECKS)/sourced.log
 	@echo "handoff-sdc-test: the missing register and the sourced sdc.tcl were caught"
+
+# SCAN DEFINITION AGAINST THE NETLIST
+# The chains of the hand-off netlist, traced from each scan_out, must match the definition, named as in the hand-off DEF.
+handoff-scandef:
+	mkdir -p $(HANDOFF_CHECKS)
+	$(call scan_def_check,$(HANDOFF_OUT)/$(TOP).scandef,$(HANDOFF_OUT)/$(TOP).v,$(HANDOFF_OUT)/$(TOP).def,$(HANDOFF_CHECKS)/scan_def.txt); \
+	    status=$$?; cat $(HANDOFF_CHECKS)/scan_def.txt; exit $$status
