@@ -183,6 +183,7 @@ fpcheck-test:
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 	python3 tests/cases/code_first_chips.py
+	$(MAKE) unit unit-test
 	$(MAKE) lane-ppm-test
 	$(MAKE) ci-flow
 	$(MAKE) scan-flush

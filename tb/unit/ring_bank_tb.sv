@@ -88,17 +88,17 @@ module ring_bank_tb;
     l5_pending[1:3] <= l5_pending[0:2];
     l1_pending[0] <= int'(l1_rd_row) * 2 + int'(l1_rd_macro);
     l5_pending[0] <= int'(l5_rd_row) * 5 + int'(l5_rd_macro);
-    if (l1_rd_valid != l1_valid_pipe[2]) begin
+    if (rst_n && l1_rd_valid !== l1_valid_pipe[2]) begin
       errors++;
       $display("L1 rd_valid out of step");
     end
-    if (l5_rd_valid != l5_valid_pipe[2]) begin
+    if (rst_n && l5_rd_valid !== l5_valid_pipe[2]) begin
       errors++;
       $display("L5 rd_valid out of step");
     end
     if (l1_rd_valid) begin
       l1_reads++;
-      if (l1_rd_word0 != pattern(1, l1_pending[2]) || l1_rd_word1 != pattern(1, l1_pending[2] + 1)) begin
+      if (l1_rd_word0 !== pattern(1, l1_pending[2]) || l1_rd_word1 !== pattern(1, l1_pending[2] + 1)) begin
         errors++;
         if (errors < 10) begin
           $display("L1 read of word %0d returned %h %h", l1_pending[2], l1_rd_word0, l1_rd_word1);
@@ -107,7 +107,7 @@ module ring_bank_tb;
     end
     if (l5_rd_valid) begin
       l5_reads++;
-      if (l5_rd_word0 != pattern(5, l5_pending[2]) || l5_rd_word1 != pattern(5, l5_pending[2] + 1)) begin
+      if (l5_rd_word0 !== pattern(5, l5_pending[2]) || l5_rd_word1 !== pattern(5, l5_pending[2] + 1)) begin
         errors++;
         if (errors < 10) begin
           $display("L5 read of word %0d returned %h %h", l5_pending[2], l5_rd_word0, l5_rd_word1);
