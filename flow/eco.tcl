@@ -55,3 +55,6 @@ report_clock_skew -scenes func_slow > $build/eco/skew.txt
 report_clock_skew -scenes shift_slow >> $build/eco/skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco/electrical.txt
 report_design_area
+
+# CONSTANT NETS
+source flow/constant_nets.tcl
