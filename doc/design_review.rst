@@ -161,14 +161,17 @@ check that covers it.
        is low, so the rising edge of that cycle passes, and the falling edge that reads or writes belongs to the same
        pulse.
      - every bench run (rings are read after idle spans between visits); gating mutant ring_macro; gating check
-       (L1 rings enabled in 4.3% of cycles, L5 in 2.2%)
+       (L1 rings enabled in 4.3% of cycles, L5 in 2.2%); SRAM wrapper bench (``make unit``: a ring and a context RAM
+       read and written in the first cycle after 1 to 500 idle cycles, every macro clock edge matched to an access,
+       and a copy whose gates take the enable a cycle late fails)
    * - G2
      - A host read or write of a context row arrives while the engine is idle and both context RAM gates are shut.
      - serious
      - Host accesses reach the RAMs through the engine's own port selects (p0_cs, p1_cs), registers that open the gate
        of the port they use in the cycle of the access.
      - run host_context (reads and writes between and during switches and write-backs); gating mutants context_port0
-       and context_port1
+       and context_port1; SRAM wrapper bench (a context RAM port 0 read and write and a port 1 read in the first cycle
+       after an idle span, alone and in the same cycle)
    * - G3
      - A core or lane reset arrives while a gate is shut, or is released with a select still high.
      - minor
@@ -183,7 +186,53 @@ check that covers it.
        scan mode and the chains run through flops alone. The first functional edge after scan_mode falls passes only
        for an access.
      - scan flush of all eight chains; clock-trees check (every macro pin without a clock in shift mode);
-       gating-timing in shift mode
+       gating-timing in shift mode; SRAM wrapper bench (20 cycles of shift mode with every select high give no macro
+       clock edge and no write, and the first access after scan_mode falls returns the old data)
+
+Capture cycle
+-------------
+
+Release 1.4 times and simulates the capture cycle (:doc:`plan`, Test). Each row is a hazard of that cycle and the run
+or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A Gray pointer bit is launched on the core tree and captured on a lane tree up to 0.23 ns later, through a path
+       with no logic. Under one scan_clk the capture flop takes the new value, and the unload differs from the
+       pattern's expectation on the tester.
+     - serious
+     - The ``capture`` mode times every path between former domains with a hold check at both corners, and the flow
+       repairs capture hold after func and shift in each stage that repairs hold.
+     - sign-off slack in mode capture at ss_100C_1v60 and ff_n40C_1v95; ``make capture-paths`` (capture hold paths by
+       class on the sign-off parasitics); the stages' ``capture_*.txt``
+   * - C2
+     - A reset synchronizer output or a clock mux select changes between load and unload, so that the capture clears
+       flops or a tree sees a short pulse.
+     - serious
+     - scan_mode stays high from entry to exit, and it holds every synchronizer's output inactive. The reset pins are
+       held inactive throughout, and the capture mode holds scan_mode by case analysis.
+     - capture-sim (an asynchronous set or reset that is active or unknown in test fails its evaluation); crossings
+       in mode capture (the reset pins' entry)
+   * - C3
+     - The first capture after power-up loads a read data register from an SRAM read port that has never been
+       clocked, so its unload is unknown.
+     - minor
+     - The 352 flops that take read data within one cycle are named in :doc:`plan` (SRAM observability), and a pattern
+       must mask them.
+     - capture-sim (these flops are evaluated as unknown and not compared; every other flop is)
+   * - C4
+     - scan_mode changes while a clock at the muxes is high, and the plain mux passes a runt pulse to a tree.
+     - serious
+     - The protocol changes scan_mode only with every clock at the muxes low (:doc:`integration`, Scan test).
+     - the protocol alone; no simulation or timing check covers it
 
 Notes
 -----

@@ -141,7 +141,7 @@ first lane_ppm run on that copy and expects ``BENCH FAIL`` with both messages::
 Unit benches
 ------------
 
-Each unit has a short bench of its own under ``tb/unit/``, run in Verilator against vectors from its model:
+Each unit has a short bench of its own under ``tb/unit/``, run against vectors from its model:
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +157,10 @@ Each unit has a short bench of its own under ``tb/unit/``, run in Verilator agai
        restarts in the window
    * - ring_bank_tb
      - every pair read of both rings on the kit's SRAM model; writes blocked in scan mode
+   * - sram_wrapper_tb
+     - both SRAM wrappers on the kit's macro models: a read and a write on every port in the first cycle after 1 to
+       500 idle cycles, each macro clock edge matched to its access, the rings' port 1 clock held low, and shift mode
+       with every select high
    * - code_gen_tb
      - the window of each signal across code epochs, loads and slews, against ``model/codes.py``
    * - datapath_tb
@@ -165,6 +169,13 @@ Each unit has a short bench of its own under ``tb/unit/``, run in Verilator agai
      - three snapshots through the pass, switches and loop updates, host writes in flight, same-row holds
    * - host_port_tb, result_stream_tb
      - the four-phase port at asynchronous clocks with resets of either side, and the stream under random back-pressure
+
+``make unit`` runs every bench in ``tb/unit/`` on the RTL in the simulator in four states, and the engine bench a
+second time on the RAM wrapper with the kit's macro model. It prints one line per bench and takes about 12 s, and
+``make ci`` runs it. ``make unit-test`` gives the benches four broken copies of the wrappers, each of which must fail
+with its own message: gate enables taken a cycle late, ring port 1 clocked from port 0's gate, a context RAM port 1
+gate always enabled (the SRAM wrapper bench), and the ring gates held shut (the ring bank bench, which compares in four
+states, so that unknown read data fails).
 
 ``tests/cases/code_first_chips.py`` checks the generators' first chips against figures published in the ICDs.
 
@@ -211,13 +222,43 @@ to fail).
        behind each gate. Every gate must report and the bench must pass.
      - a context RAM's port 1 gate enabled in every cycle
    * - gating-timing
-     - Setup and hold of every clock gate's enable at its rising clock edge, in both modes at ss_100C_1v60 and
+     - Setup and hold of every clock gate's enable at its rising clock edge, in all three modes at ss_100C_1v60 and
        ff_n40C_1v95, with the three worst of each and the worst path in full.
      - a slack floor of 100 ns
+   * - scan-def-check
+     - Traces every chain back from scan_out[n] in the routed netlist, through buffers, inverters and lockup latches,
+       and compares order, length, lockup latches, each flop's clock domain and each link's inversions with the scan
+       definition, which is written from the stitched placement (``make scan-def``).
+     - two swapped elements; a flop left out; an inverter added on one link; a cut chain; a line not understood; a
+       missing netlist; a stitch count that disagrees with the placement
+   * - capture-sim
+     - The routed netlist in test mode at zero delay: all eight chains loaded, one scan_clk edge with scan_en low, all
+       unloaded, every flop compared with its next state evaluated independently from the synthesized netlist with
+       the Liberty cell functions, the chain order taken from the scan definition. Eight patterns, 0011 along each
+       chain with the inputs low and seven random ones with random inputs. Flops whose next state depends on an SRAM
+       read port are unknown and not compared.
+     - one flop's D rewired to another register; two scan inputs swapped; two elements of a chain swapped in the
+       definition
 
 ``make gating-mutants`` holds each kind of clock gate's enable low in a copy of the RTL (a ring's port 0 and each
 context RAM port) and runs the workload, which must fail; a mutant that passes goes through every other run before it
 counts as a survivor. The sign-off command's own mutants are drawn from the RTL and may or may not land on a gate.
+
+The timer holds tie outputs, and scan_en and scan_mode under case analysis, at their values and leaves every net
+behind them out of its slew and capacitance checks. Run 32 reached sign-off with repair inverters on the macro gates'
+tie net slewing at up to 1.66 ns, so the ECO stage ends with ``flow/constant_nets.tcl`` and stops on any constant net
+over its limit (``make constant-nets`` runs it alone on the ECO database). It lifts the case analysis, times each
+tie's own net as the timer models the tie (an ideal source into its extracted wire, with the tie's Liberty
+capacitance limit checked apart), and puts the kit's strongest buffer in each tie's place so that the cells behind it
+are timed live. Slews are held 15% under the limit, as repair holds them. On run 32's database it fails 28 pins, among
+them all 24 that sign-off failed, and reads 3 to 14% lower than sign-off. Run 33's passes, with 489 nets behind scan_en
+and scan_mode and 168 behind 107 tie outputs, the worst at 0.594 ns. ``make constant-nets-test`` moves the eleven
+test enables onto one tie and a pair of inverters beside L5 bank 2, as in run 32, and expects every gate to fail. A
+bare tie at the same place reads 0.43 ns and passes. Nets held constant in one mode only are left to the other mode's
+report.
+
+``make capture-paths`` lists the capture mode's hold paths on the finished layout by class (into a scan data pin, at a
+lockup latch, from a port, between former domains, within one) at both corners, from the sign-off parasitics.
 
 The timing limits stand once, in ``scripts/limits.tcl``, and the gating check's in ``scripts/gating_report.py``. The
 clock and Gray figures are only meaningful on a database with clock trees, and only final with the sign-off command's
@@ -241,5 +282,12 @@ Known gaps
 - The pairing case of rst_host rests on the model's 77 ns offset between the lanes' marker words, fitted to the RTL's
   latency on eleven pairings. A change of FIFO or front-end latency may need its markers placed again; the model would
   not notice, and the run would fail against the RTL.
+- The capture simulation runs at zero delay, so capture timing rests on the sign-off command's slack in mode
+  capture. Its expected values and the routed netlist both come from the synthesized netlist, so a fault made in
+  synthesis is left to the equivalence checks. Eight patterns catch a wrong D net only where the two nets differ in
+  one of them (the rewired test flop differed in three).
+- No simulation covers scan_mode changing while a clock is high (review item C4); the protocol alone prevents it.
+- Each unit bench runs once at its default settings in ``make unit``, so the datapath bench's other TAPS values are
+  not in the target. The engine bench has no watchdog of its own, so a hang is stopped by the target's 120 s time-out.
 - Two mutants change nothing at the pins and are left: the divider's quotient and the CORDIC's running flag without
   reset. Every reader of either waits for a start that rewrites it.
