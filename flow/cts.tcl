@@ -113,6 +113,60 @@ foreach iterm [[[$core_mux findITerm X] getNet] getITerms] {
 }
 puts "cts: [llength $macro_gates] macro clock gates held out of the core tree"
 
+# STRAY CORE REGISTERS
+# A core register that placement leaves away from all others shrinks every leaf of the tree: three of them among the
+# host port's registers took the core tree from about 350 cells to 518 (run 33). Each register with stray_company or
+# fewer others within stray_radius is moved onto the nearest register that has company, and legalized beside it.
+set dbu [$block getDbUnitsPerMicron]
+set sinks {}
+set buckets [dict create]
+foreach iterm [[[$core_mux findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set sink [list [$iterm getInst] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    lappend sinks $sink
+    dict lappend buckets "[expr {int([lindex $sink 1] / $stray_radius)}] [expr {int([lindex $sink 2] / $stray_radius)}]" $sink
+}
+set strays {}
+set settled {}
+foreach sink $sinks {
+    lassign $sink inst x y
+    set column [expr {int($x / $stray_radius)}]
+    set row [expr {int($y / $stray_radius)}]
+    set company -1
+    foreach i {-1 0 1} {
+        foreach j {-1 0 1} {
+            set key "[expr {$column + $i}] [expr {$row + $j}]"
+            if {![dict exists $buckets $key]} continue
+            foreach other [dict get $buckets $key] {
+                if {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y) <= $stray_radius} {
+                    incr company
+                }
+            }
+        }
+    }
+    if {$company <= $stray_company} {
+        lappend strays $sink
+    } else {
+        lappend settled $sink
+    }
+}
+foreach sink $strays {
+    lassign $sink inst x y
+    set best ""
+    set best_distance 1e30
+    foreach other $settled {
+        set distance [expr {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y)}]
+        if {$distance < $best_distance} {
+            set best [lindex $other 0]
+            set best_distance $distance
+        }
+    }
+    $inst setLocation {*}[$best getLocation]
+    puts [format "cts: %s moved %.0f um to %s" [$inst getName] $best_distance [$best getName]]
+}
+puts "cts: [llength $strays] stray core registers moved"
+
 detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr half -no_gate_clones -buf_list $cts_cells
@@ -433,15 +487,28 @@ proc earliest_result {} {
 }
 set core_pin [[[dict get $mux_pins core] getInst] findITerm A0]
 lassign [[$core_pin getInst] getLocation] mux_x mux_y
+# A delay cell that overshoots the aim by more than half the tolerance is taken down one size, since its delay into
+# the mux runs above the table's figure: a clkdlybuf4s50 put the register 0.108 ns past its aim once the strays
+# were gone.
+set last_delay ""
 for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
     set gap [expr {$result_latency_aim - [earliest_result]}]
     puts [format "cts: round %d, the earliest result-stream register is %.3f ns short of its aim" $round $gap]
+    if {$last_delay ne "" && $gap < -$feed_tolerance / 2} {
+        set sizes [dict keys $delay_cells]
+        set smaller [lindex $sizes [expr {[lsearch $sizes [[$last_delay getMaster] getName]] + 1}]]
+        if {$smaller eq ""} break
+        puts "cts: [$last_delay getName] taken down to $smaller"
+        $last_delay swapMaster [[ord::get_db] findMaster $smaller]
+        continue
+    }
     set master [delay_cell_for $delay_cells $gap $feed_tolerance]
     if {$master eq ""} break
     set net [$core_pin getNet]
     $core_pin disconnect
     $core_pin connect [feed_cell $master core_delay_$round [expr {$mux_x / double($dbu) - 5.0}] [expr {$mux_y / double($dbu)}] $net]
+    set last_delay [$block findInst core_delay_$round]
 }
 
 # SCAN ENABLE TREE

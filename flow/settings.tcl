@@ -141,6 +141,8 @@ set cts_max_slew 0.20               ;# at 0.25 ss a register read 161 ps at typi
 # alone, the core tree's latest arrival on placement estimates fell from 3.050 to 2.917 ns at the same placement (run 20).
 set cts_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
 set result_latency_aim 3.10         ;# earliest result-stream register on placement estimates: the gathered tree read 0.03 ns more after routing (run 23)
+set stray_radius 100.0              ;# a core register with stray_company or fewer others this near is moved before the tree
+set stray_company 3
 set macro_line_cell sky130_fd_sc_hd__clkinv_16
 set macro_line_first sky130_fd_sc_hd__clkinv_8
 set macro_line_pitch 800.0          ;# longest run of one inverter on a macro clock line
