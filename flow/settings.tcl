@@ -195,7 +195,7 @@ proc read_timed_stage {stage {roles {slow fast}}} {
     # Behind the tree, clocks are propagated and port delays count from the mean arrival at the registers.
     set ::clock_tree_built [expr {$stage ni {floorplan scan pdn place}}]
     read_modes $roles
-    foreach {mode sdc} $::mode_sdc {
+    foreach mode [concat [dict keys $::mode_sdc] capture] {
         foreach role $roles {
             define_scene ${mode}_$role -mode ${mode}_$role -liberty [concat [dict get $libraries $role] $sram_libs]
         }
@@ -220,20 +220,23 @@ proc read_modes {roles} {
             }
         }
     }
+    read_capture_mode $roles
 
     # Commands that judge one mode, such as repair_design, take the first.
     set_mode [lindex $::mode_sdc 0]_[lindex $roles 0]
 }
 
 # CAPTURE MODE
-# The capture cycle puts all four trees on scan_clk, so paths between former domains get a hold check there and
-# nowhere else. Its scenes join after the func and shift hold repair, and the buffers that its own repair adds
-# are renamed capture_hold_STAGE_N to be counted apart. Hold repair keeps every setup check of every scene.
+# The capture cycle puts all four trees on scan_clk, so paths between former domains get a hold check in that mode.
+# Its scenes are defined with the others, so that they get the stage's parasitics, but their hold checks are held
+# back by false paths until the func and shift hold repair is done. The capture pass then lifts them and repairs
+# hold again with every scene loaded, and the cells that it adds are renamed capture_hold_STAGE_N to be counted
+# apart. Hold repair keeps every setup check of every scene. Scenes defined after the parasitics were read got none,
+# and timed scan_clk 0.35 ns early at ff_n40C_1v95 (run 38).
 set capture_sdc constraints/capture.sdc
+set capture_hold_released 0
 
-proc add_capture_scenes {roles} {
-    set libraries [dict create slow $::slow_lib fast $::fast_lib typical $::typical_lib]
-    set sram_libs [glob $::build/kit/*.lib]
+proc read_capture_mode {roles} {
     foreach role $roles {
         set ::env(SIGNOFF_ROLE) $role
         read_sdc -mode capture_$role $::capture_sdc
@@ -241,9 +244,21 @@ proc add_capture_scenes {roles} {
         if {$::clock_tree_built} {
             set_propagated_clock [all_clocks]
         }
-        define_scene capture_$role -mode capture_$role -liberty [concat [dict get $libraries $role] $sram_libs]
+        if {!$::capture_hold_released} {
+            set_false_path -hold -from [all_clocks]
+            set_false_path -hold -from [all_inputs]
+        }
+    }
+}
+
+proc release_capture_hold {roles} {
+    foreach role $roles {
+        set_mode capture_$role
+        unset_path_exceptions -hold -from [all_clocks]
+        unset_path_exceptions -hold -from [all_inputs]
     }
     set_mode [lindex $::mode_sdc 0]_[lindex $roles 0]
+    set ::capture_hold_released 1
 }
 
 # Each register's former domain is the functional clock mux at the root of its tree. The database escapes the
@@ -323,7 +338,7 @@ proc repair_capture_hold {stage} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] 1
     }
-    add_capture_scenes {slow fast}
+    release_capture_hold {slow fast}
     report_capture_paths $::build/$stage/capture_before.txt "capture hold paths before their repair, $stage stage" \
         {capture_slow capture_fast}
     report_scenes $::build/$stage/capture_setup_before.txt "before the capture hold repair"
