@@ -274,7 +274,8 @@ Capture puts all four trees on scan_clk, so it times as single-clock paths what 
 bounds: the Gray pointers into their first synchronizer stages, the FIFO words into the core, and the host request,
 acknowledge and held data. It also times the lane and host inputs into their first flops with a minimum input delay
 of zero. It leaves untimed the SRAM pins, since no clock reaches a deselected macro, and the reset nets behind each
-synchronizer, which scan_mode holds inactive. The scan data pins are timed as in shift.
+synchronizer, which scan_mode holds inactive. The kit's scan flops check D and SCD whatever SCE holds, so the timer
+checks the same pins in shift and capture, and the two modes' slack is the same.
 
 The SRAM read ports hold their last word in test, so the flops that take read data through logic within one cycle
 capture a value that the pattern does not control. They are listed under SRAM observability in :doc:`plan`, and the

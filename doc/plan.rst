@@ -666,6 +666,14 @@ Clock entry and muxes:
   within 0.04 ns of those estimates; release 1.1's tree read 0.06 ns more on the flow's extraction and 0.29 ns more on
   sign-off parasitics.
 
+The tree builder sizes every leaf for the most scattered group of sinks. In run 33 placement left three core
+registers among the host port's flops, up to 330 um east of every other core register, and the leaves fell from about
+28 sinks on a clkinv_16 to about 16 on a clkinv_8, which took the core tree from 350 cells to 518 (run 37). The flow
+therefore moves each core register with at most three others within 100 um onto the nearest register that has
+company before the tree is built, and the tree holds about 363 cells. A delay cell ahead of the core mux that
+overshoots its aim by more than half the tolerance is taken down one size, since the step's table underestimates the
+larger cells.
+
 The tree builder also balances every sink to the latest one, and the SRAM clock pins lie at the core's edges. The
 flow therefore builds the core tree for the registers alone and takes each of the 11 clocked SRAM pins off it with its
 clock gate (Power). The gate is placed beside the tree's root cell and clocked from a small inverter on the root's
@@ -775,7 +783,7 @@ The locked limits cover the requirements' two modes, so the capture clock and po
 configuration itself. The crossing entries of the resets that hold in func only keep ``modes = ["func"]``, and the
 test modes share one entry for the reset pins.
 
-Capture times what neither func nor shift does:
+The capture mode times, beyond func:
 
 - hold and setup on every functional path between two former domains (the Gray pointers into their first stages, the
   FIFO words and handshakes into the core, the host request, acknowledge and held data);
@@ -788,11 +796,21 @@ It leaves untimed:
 - the SRAM pins. scan_mode deselects every macro and so shuts its clock gates, so no clock reaches a macro pin;
 - the reset nets behind each synchronizer, which scan_mode holds inactive.
 
+The kit's scan flops check setup and hold at D and at SCD whatever SCE holds, since their Liberty conditions neither
+check on it. The timer therefore checks the same pins in shift and in capture, and both modes give the same worst
+slack at sign-off (+0.171 ns at ff_n40C_1v95 on run 33's layout, run 35). Shift mode has so timed the functional
+paths under scan_clk since release 1.0, and its hold repair covered them. The capture mode states the cycle as it
+runs, and its constraints are the ones a test integration should read.
+
 The flow repairs capture hold after func and shift in every stage that repairs hold (clock tree, global route and
-ECO). The capture scenes are added at both corners once the other repair is done, and hold is repaired again with
-every scene loaded. The repair keeps every setup check of every scene above zero, and each stage writes func's setup
-and the capture paths by class before and after it (``capture_*.txt``). The cells that this pass adds are renamed
-``capture_hold_STAGE_N`` and counted as a class of their own.
+ECO). The capture scenes are defined at both corners with the others, so that they carry the stage's parasitics, and
+their hold checks are held back by false paths until the func and shift repair is done. The capture pass then lifts
+them and repairs hold again with every scene loaded. The repair keeps every setup check of every scene above zero,
+and each stage writes every scene's slack and the capture paths by class before and after it (``capture_*.txt``). The
+cells that this pass adds are renamed ``capture_hold_STAGE_N`` and counted as a class of their own. In run 38 the
+capture scenes were defined only once the other repair was done, after the stage had read its parasitics, so they
+were timed without wires. They read scan_clk 0.35 ns early at ff_n40C_1v95, and the pass added 147 buffers that
+shift's own repair did not need.
 
 SRAM observability
 ~~~~~~~~~~~~~~~~~~
