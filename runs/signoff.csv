@@ -1,16 +1,16 @@
 name,figure,value
 trk,bench_rotation_2ms_cycles,18788
 trk,bench_rotation_qms_cycles,2668
-trk,cell_area_um2,647048
+trk,cell_area_um2,650842
 trk,core_area_um2,6.19689e+06
 trk,die_area_um2,6.39312e+06
 trk,excepted_endpoints,730
-trk,exceptions,24
-trk,hold_slack_ns,0.143082
+trk,exceptions,26
+trk,hold_slack_ns,0.087444
 trk,max_delays_ns,16
 trk,period_ns,12.2189
-trk,power_mw,74.3172
-trk,setup_slack_ns,0.293451
+trk,power_mw,74.2626
+trk,setup_slack_ns,0.67365
 trk,synth_cells,46335
-trk,timed_endpoints,45082
-trk,wire_length_um,4.06301e+06
+trk,timed_endpoints,65422
+trk,wire_length_um,4.05883e+06
