@@ -37,3 +37,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 35_capture_on_release_1_3,2026-12-21,4a7dc68 (run 33's build),sign-off (timing and crossings),0.293,0.000,0.143,,,647048,46335,"the capture mode timed on release 1.3's layout: slack 66 of 66 pass; capture hold +0.171 ns (ff_n40C_1v95) and +0.646 ns (ss_100C_1v60); between former domains at least +0.178 ns, ports +0.217, lockup latches +0.264 (make capture-paths); crossings 12 of 12 pass"
 36_capture_hold_repair,2026-12-21,c44d653,sign-off (full; not recorded),0.383,0.000,0.137,0,0,647620,46335,"capture hold repaired in the clock tree, route and ECO stages from run 33's placement: 140 capture hold buffers (43, 9, 88), func setup unchanged by each pass; SIGNOFF FAIL on the record alone (exceptions 26 and timed endpoints 65,422 against run 33's 24 and 45,082); 59,246 layout cells; capture hold +0.137 ns (ff) and +0.712 ns (ss)"
 37_core_tree_strays,2026-12-21,d98232a,sign-off (slack; clocks; electrical),0.608,0.000,0.122,,,651273,46335,"three stray core registers shrank every core tree leaf (518 cells against run 25's 350); moved before the tree: core tree 363 cells, 59,085 layout cells; with the delay guard core_clk 2.916 to 3.275 ns, result-stream registers 3.135 to 3.189 ns, scan_clk 2.366 to 2.647 ns; without it core_clk reached 3.449 ns"
+38_release_1_4_first_signoff,2026-12-21,d98232a,sign-off (full),0.608,0.000,0.122,0,0,651273,46335,"make signoff --record from a clean clone: SIGNOFF PASS (29 checks); own checks pass but the cell count (59,085 over 52,000); the capture scenes were defined after the stages' parasitics and timed without wires, and the capture pass added 147 buffers (16, 0, 131) that shift's repair did not need; not released"
+39_release_1_4_signoff,2026-12-21,8b51a68,sign-off (full),0.674,0.000,0.087,0,0,650842,46335,"make signoff --record from a clean clone: SIGNOFF PASS (29 checks, capture among the modes; capture hold +0.476 ns ss, +0.087 ns ff); own checks pass but the cell count (58,962 over 52,000, under 59,386); capture simulation and scan definition pass on 8 chains; power 74.26 mW; core tree 363 cells"
