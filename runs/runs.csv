@@ -39,3 +39,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 37_core_tree_strays,2026-12-21,d98232a,sign-off (slack; clocks; electrical),0.608,0.000,0.122,,,651273,46335,"three stray core registers shrank every core tree leaf (518 cells against run 25's 350); moved before the tree: core tree 363 cells, 59,085 layout cells; with the delay guard core_clk 2.916 to 3.275 ns, result-stream registers 3.135 to 3.189 ns, scan_clk 2.366 to 2.647 ns; without it core_clk reached 3.449 ns"
 38_release_1_4_first_signoff,2026-12-21,d98232a,sign-off (full),0.608,0.000,0.122,0,0,651273,46335,"make signoff --record from a clean clone: SIGNOFF PASS (29 checks); own checks pass but the cell count (59,085 over 52,000); the capture scenes were defined after the stages' parasitics and timed without wires, and the capture pass added 147 buffers (16, 0, 131) that shift's repair did not need; not released"
 39_release_1_4_signoff,2026-12-21,8b51a68,sign-off (full),0.674,0.000,0.087,0,0,650842,46335,"make signoff --record from a clean clone: SIGNOFF PASS (29 checks, capture among the modes; capture hold +0.476 ns ss, +0.087 ns ff); own checks pass but the cell count (58,962 over 52,000, under 59,386); capture simulation and scan definition pass on 8 chains; power 74.26 mW; core tree 363 cells"
+40_release_1_4_release_cut_off,2026-12-21,8b51a68,sign-off (release),,,,,,,,"signoff run --release on run 39's build: cut off when the machine was shut down, with lvs passed and drc still running; no verdict, and the build was lost"
+41_release_1_4_rebuild,2026-12-21,70b69f0,sign-off (full),0.674,0.000,0.087,0,0,650842,46335,"make signoff --record from a clean clone on a new machine: SIGNOFF PASS (29 checks); runs/signoff.csv, own check figures, database, DEF and netlist equal to run 39's; own checks pass but the cell count (58,962); worst capture hold between domains traced: core leaf 0.125 ns after the L1 leaf on a Gray bit with no logic"
