@@ -394,7 +394,8 @@ in release 1.1 (run 21). The context engine, with its shared multiplier, divider
 logic, and the code generators and the correlator each about a seventh. Release 1.3 synthesizes to 46,335 cells, the
 112 more being the SRAM clock gates and their selects, and its layout holds 59,177 (run 33), since the clock tree
 stage no longer repairs paths that meet their margin and scan_en's tree holds 375 buffers instead of 761 (runs 29 to
-31).
+31). Release 1.4's layout holds 58,962 (run 39): the core tree lost 155 cells once its stray registers were moved
+(run 37), and the capture pass adds 2 hold buffers, counted as a class of their own.
 
 .. list-table:: Cells by unit and by layout step (runs 21 and 25)
    :header-rows: 1
@@ -770,7 +771,7 @@ The tester's sequence (enter test with the clocks stopped, load, one capture pul
 given with the pins' values in :doc:`integration` (Scan test). In the capture cycle scan_mode is high and scan_en low, so
 all four trees hang from scan_clk and every flop takes its functional D input. Paths between the former domains then
 become ordinary paths of one clock, launched and captured through two trees whose arrivals differ by up to the
-scan_clk skew (0.231 ns in run 33). A short path there, such as a Gray pointer bit into its first synchronizer stage,
+scan_clk skew (0.268 ns in run 39). A short path there, such as a Gray pointer bit into its first synchronizer stage,
 needs hold margin that func never asks for, since func bounds it with a maximum delay and no hold check.
 
 The ``capture`` mode of the constraints times this cycle:
@@ -819,7 +820,7 @@ In test the SRAMs are deselected and their read ports hold the last word read, w
 capture therefore loads an uncontrolled value into every flop whose input depends on a read port within one cycle,
 and the logic in front of the macros' pins reaches no flop at all. The capture simulation finds these flops by
 evaluating the synthesized netlist with the read ports unknown. There are 352 of them, and each is unknown after a
-capture whenever the pattern sets its load enable (run 33's netlist):
+capture whenever the pattern sets its load enable (run 33's netlist, and run 39's in the same registers):
 
 .. list-table::
    :header-rows: 1
