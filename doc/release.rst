@@ -1,6 +1,215 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of ``trk`` is the routed layout of run 39, built by ``make signoff SIGNOFF_ARGS=--record THREADS=6`` from a
+clean clone of 8b51a68, on the RTL of 6d0c515, in floorplan F and the frozen outline, and built again unchanged by run
+41 from a clean clone of 70b69f0 on a new machine. It closes the block's test mode: the capture cycle between a scan
+load and unload is a mode of the constraints that the sign-off command times at every corner, it is simulated on the
+routed netlist, and the hand-off carries the chain order. The sign-off command passed on both runs with all 29 checks,
+the capture mode timed at every corner among them, and every own check passed but the cell count against 52,000. Every
+release 1.3 target holds: power on the workload is 74.26 mW against 90 mW, and the layout holds 58,962 standard cells
+against 59,386. The release run of the command, run 42 on run 41's build, ended in SIGNOFF PASS with 30 checks, the
+record of 17 figures compared and the release flag set. The first release run, run 40 on run 39's build, was cut off
+when its machine was shut down, after lvs had passed and before drc ended, and gave no verdict.
+
+What changed from 1.3, and why:
+
+- A third mode, ``capture`` (scan_mode high, scan_en low, scan_clk at 40 ns with the shift's uncertainty, ports at
+  40%), with its limits in the sign-off configuration, since the locked limits cover func and shift only. The lane and
+  host crossing entries take ``modes = ["func"]``, and the reset pins' entry covers both test modes. The protocol from
+  entry to exit, with every pin's value, is in :doc:`integration` (Scan test), and the plan (Test) says what the mode
+  times and leaves untimed.
+- The kit's scan flops check D and SCD whatever SCE holds, so the timer checks the same pins in shift and capture,
+  and shift's hold repair has covered the capture paths since release 1.0. On release 1.3's own layout capture met
+  hold by 0.171 ns at ff_n40C_1v95 (run 35).
+- The flow repairs capture hold after func and shift in the clock tree, global route and ECO stages and counts its
+  cells as their own class. Its first version defined the capture scenes after the stage's parasitics and timed them
+  without wires, which added 147 buffers in run 38. The scenes are now defined with the others and their hold held
+  back until the pass (6745461), which then added 2 cells in run 39.
+- ``make capture-sim`` simulates one capture cycle of every flop on the routed netlist, against an evaluation of the
+  synthesized netlist with the Liberty cell functions, in eight patterns. ``make scan-def`` writes ``trk.scandef``, a
+  DEF SCANCHAINS section, from the stitched placement, and ``make scan-def-check`` traces every chain in the routed
+  netlist against it. The hand-off carries the file and the capture SDCs.
+- The core tree fell from 518 cells to 363: three core registers that placement had left 330 um from the others
+  shrank every leaf. The clock tree stage moves such registers onto the others before the tree, and a core delay cell
+  that overshoots its aim is taken down a size (run 37).
+- The flow's electrical report now covers constant nets, which run 32's tie net failed at sign-off alone
+  (``flow/constant_nets.tcl``, at the end of the ECO stage).
+- ``make unit`` runs the eleven unit bench runs in CI, with a new SRAM wrapper bench that reads and writes every port in
+  the first cycle after a gated idle span. ring_bank_tb now compares in four states, since it passed with every ring
+  gate held shut.
+
+Some figures moved within their limits. Hold in shift and capture fell from +0.171 to +0.087 ns at ff_n40C_1v95, on an
+L1 write pointer bit into its first synchronizer stage; setup rose from +0.293 to +0.674 ns.
+
+Before and after (``runs/39_release_1_4_signoff.rst`` has the full table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 33)
+     - Release 1.4 (run 39)
+   * - Capture hold, ss and ff (ns)
+     - not timed; +0.646 and +0.171 on the same layout (run 35)
+     - +0.476 and +0.087
+   * - Capture hold between former domains, ff (ns)
+     - +0.178 (run 35)
+     - +0.088
+   * - Power on the workload, ss (mW)
+     - 74.32
+     - 74.26
+   * - Setup, hold (ns)
+     - +0.293, +0.143
+     - +0.674, +0.087
+   * - scan_clk over four trees, shift and capture, ss (ns)
+     - 2.437 to 2.668, skew 0.231
+     - 2.377 to 2.645, skew 0.268
+   * - core_clk, func, ss (ns)
+     - 2.897 to 3.282, skew 0.385
+     - 2.903 to 3.268, skew 0.365
+   * - Result-stream registers (ns)
+     - 3.196 to 3.235
+     - 3.126 to 3.177
+   * - Standard cells in the layout, taps and fill aside
+     - 59,177
+     - 58,962
+   * - Clock tree cells, four trees
+     - 580
+     - 425
+
+Deliverables
+~~~~~~~~~~~~
+
+``make handoff HANDOFF_RUN="run 41"``, packed from run 41's build in its clean clone, checked the files as for 1.3:
+the LEF matched the GDS on all 147 pins, the timing models matched flat timing within 20 ps or 5%, each of the nine
+hand-off SDCs (three modes, three corners) gave the same worst setup and hold slack, overall and by port, as the
+committed constraints, to 0.0 ps, and the scan definition matched the hand-off netlist on all eight chains. The
+database, DEF, netlist, LEF, timing models and scan definition are byte for byte those packed from run 39; the GDS and
+the SPEF files carry the date they were written, and the SDCs the run's name in their first line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256 (first 16 digits)
+   * - ``trk.gds``
+     - 147,172,822
+     - e6a802ccb7354783
+   * - ``trk.lef``
+     - 81,397
+     - 488e837a17027c39
+   * - ``trk.v``
+     - 13,461,856
+     - d71e0a3767a4767f
+   * - ``trk.def``
+     - 122,263,206
+     - ca6341520d6f4e6c
+   * - ``trk.odb``
+     - 252,746,226
+     - c41150c88b04cb20
+   * - ``trk.scandef``
+     - 534,751
+     - 2af15f1f408d0429
+   * - ``trk__ss_100C_1v60.lib``
+     - 341,246
+     - 98bfaa690ab468c4
+   * - ``trk__tt_025C_1v80.lib``
+     - 381,346
+     - 951d28b169c86cde
+   * - ``trk__ff_n40C_1v95.lib``
+     - 390,194
+     - e9ee9575759e1b02
+   * - ``trk.ss_100C_1v60.spef``
+     - 106,920,998
+     - b5abc9f3c5823b31
+   * - ``trk.tt_025C_1v80.spef``
+     - 105,556,883
+     - d8fc04b4b2aaa9ae
+   * - ``trk.ff_n40C_1v95.spef``
+     - 104,508,371
+     - 72c570021160919c
+   * - ``trk.func.ss_100C_1v60.sdc``, ``trk.func.tt_025C_1v80.sdc``, ``trk.func.ff_n40C_1v95.sdc``
+     - 7,181, 7,196 and 7,198
+     - d68e10789de4da62, f71d7e9350a28d39, c30410ec39195682
+   * - ``trk.shift.ss_100C_1v60.sdc``, ``trk.shift.tt_025C_1v80.sdc``, ``trk.shift.ff_n40C_1v95.sdc``
+     - 2,298, 2,301 and 2,287
+     - 1a6481bf14021074, f982ea74799c0570, 12c6c6980dbf75ce
+   * - ``trk.capture.ss_100C_1v60.sdc``, ``trk.capture.tt_025C_1v80.sdc``, ``trk.capture.ff_n40C_1v95.sdc``
+     - 2,599, 2,602 and 2,588
+     - 9f2a700436de9b06, dde8329068a25544, 57dc96188082eb22
+
+Deciding runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - 35
+     - ``signoff run --only timing,crossings`` with the capture mode, on run 33's build
+     - slack and crossings pass: capture hold +0.171 ns (ff) and +0.646 ns (ss) on release 1.3's layout
+   * - 36
+     - the capture hold repair from run 33's placement, then ``signoff run`` without ``--record``
+     - SIGNOFF FAIL on the record alone (the capture mode's exceptions and endpoints against run 33's figures)
+   * - 37
+     - tree-only rebuilds of runs 25 and 33, and two layouts with the stray registers moved
+     - cause of the 518-cell core tree found; core tree 363 cells, 59,085 layout cells, every clock target kept
+   * - 38
+     - ``make signoff SIGNOFF_ARGS=--record``, clean clone of d98232a, six threads
+     - SIGNOFF PASS, 29 checks; own checks pass but the cell count (59,085); 147 capture buffers from scenes timed
+       without parasitics, so not released
+   * - 39
+     - ``make signoff SIGNOFF_ARGS=--record``, clean clone of 8b51a68, six threads
+     - SIGNOFF PASS, 29 checks, capture among the modes; own checks pass but the cell count against 52,000 (58,962)
+   * - 40
+     - ``signoff run signoff/trk.toml --release`` on run 39's build
+     - cut off when the machine was shut down, lvs passed and drc still running; no verdict
+   * - 41
+     - ``make signoff SIGNOFF_ARGS=--record``, clean clone of 70b69f0, six threads, new machine
+     - SIGNOFF PASS, 29 checks; the sign-off record, own check figures, database, DEF and netlist equal to run 39's
+   * - 42
+     - ``signoff run signoff/trk.toml --release`` on run 41's build
+     - SIGNOFF PASS, 30 checks, record 17 of 17 compared, release flag set
+
+Open items
+~~~~~~~~~~
+
+- Cell count: 58,962 standard cells in the layout against release 1.1's target of 52,000 (run 39).
+- Register clock gating: 3.6 mW in the flops of 13 groups (runs 27 and 28).
+- No test patterns are delivered. A pattern must mask the 352 flops that load SRAM read data, and scan_mode changing
+  while a clock is high is excluded by the protocol alone (review item C4). The capture simulation runs at zero delay.
+- The worst capture hold path between former domains is 0.088 ns at ff_n40C_1v95, under the flow's 0.1 ns margin on
+  sign-off parasitics: a Gray pointer bit with no logic, whose capture leaf on the core tree is 0.125 ns later than its
+  launch leaf on the L1 tree (run 41). It meets the target of no negative slack, with no margin set for it beyond the
+  constraints' 0.05 ns.
+- Tracking quality of the bench's loop gains across 10 s gaps is not shown, and the NavIC L1 code rests on a public
+  transcription, not on the ICD's first chips.
+- Every figure that passes through an SRAM macro rests on its typical view with the constraints' derates, and the
+  macros' power on their models plus 4.0 mW each.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.4 rebuilds from a clean clone of 8b51a68 or any later commit that leaves ``rtl/``, ``constraints/``, ``flow/``
+and ``tools/`` as they are there (70b69f0 in run 41), at six threads, with the steps below in its own build folder.
+Release 1.3 rebuilds from 4e79147 at six threads, release 1.2 from 77218e4, release 1.1 from 5b16e9a and release 1.0
+from dd92a3b, each at eight threads, as its section says.
+
+.. code-block:: sh
+
+   mkdir -p /var/cache/trk && ln -s /var/cache/trk build
+   make signoff SIGNOFF_ARGS=--record THREADS=6
+   make handoff HANDOFF_RUN="run N"
+   make gray-report timing-summary integration-tables pictures layout-picture REPORT_RUN="run N" INTEGRATION_RUN="run N"
+   signoff run signoff/trk.toml --release -D build=build/flow --out build/signoff/release
+
 Release 1.3
 -----------
 
@@ -152,8 +361,8 @@ Open items
 Rebuilding
 ~~~~~~~~~~
 
-Release 1.3 rebuilds from a clean clone of 4e79147 or any later commit that leaves ``rtl/``, ``constraints/``, ``flow/``
-and ``tools/`` as they are there, at six threads, with the steps below in its own build folder. Release 1.2 rebuilds
+Release 1.3 rebuilds from a clean clone of 4e79147, or a later commit up to 7fd440d, which leave ``rtl/``,
+``constraints/``, ``flow/`` and ``tools/`` as they are there, at six threads, with the steps below in its own build folder. Release 1.2 rebuilds
 from 77218e4, release 1.1 from 5b16e9a and release 1.0 from dd92a3b, each at eight threads as its section says.
 
 .. code-block:: sh

@@ -41,3 +41,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 39_release_1_4_signoff,2026-12-21,8b51a68,sign-off (full),0.674,0.000,0.087,0,0,650842,46335,"make signoff --record from a clean clone: SIGNOFF PASS (29 checks, capture among the modes; capture hold +0.476 ns ss, +0.087 ns ff); own checks pass but the cell count (58,962 over 52,000, under 59,386); capture simulation and scan definition pass on 8 chains; power 74.26 mW; core tree 363 cells"
 40_release_1_4_release_cut_off,2026-12-21,8b51a68,sign-off (release),,,,,,,,"signoff run --release on run 39's build: cut off when the machine was shut down, with lvs passed and drc still running; no verdict, and the build was lost"
 41_release_1_4_rebuild,2026-12-21,70b69f0,sign-off (full),0.674,0.000,0.087,0,0,650842,46335,"make signoff --record from a clean clone on a new machine: SIGNOFF PASS (29 checks); runs/signoff.csv, own check figures, database, DEF and netlist equal to run 39's; own checks pass but the cell count (58,962); worst capture hold between domains traced: core leaf 0.125 ns after the L1 leaf on a Gray bit with no logic"
+42_release_1_4_run,2026-12-21,70b69f0,sign-off (release),0.674,0.000,0.087,0,0,650842,46335,"signoff run --release on run 41's build: SIGNOFF PASS (30 checks, record 17 of 17 compared, release flag set); release 1.4"
