@@ -20,8 +20,8 @@ export FLOW_HOOKS = tools/hooks
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan pdn place cts route eco finish gds views layout-picture signoff ci-flow equiv early fpcheck fpcheck-test feeds ci clean
-all: place
+.PHONY: all synth floorplan scan pdn place cts route eco finish gds views layout-picture signoff signoff-base ci-flow equiv early fpcheck fpcheck-test feeds ci clean
+all: gds views bypass-gds bypass-views
 
 # STAGE KEYS
 # A stage is redone when the content of its inputs or of an earlier stage's inputs changes. Each key is a hash of
@@ -137,13 +137,18 @@ layout-picture: finish
 	convert $(BUILD)/finish/$(TOP).png -colors 48 doc/$(TOP)_layout.png
 
 # SIGN-OFF
+# Release 1.4's layout is signed off first and then the SRAM test bypass built on it (mk/bypass.mk), each with its
+# own checks; the second runs even where the first fails.
+signoff:
+	$(MAKE) -k signoff-base signoff-bypass
+
 # Every stage is redone whose inputs changed, so from a clean checkout this builds the whole layout first.
 # The own checks run on the finished layout with the sign-off command's extracted parasitics, whatever its verdict;
 # the target fails if either failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT = build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
-signoff: gds views feeds
+signoff-base: gds views feeds
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k checks CHECK_STAGE=finish SCAN_STAGE=views SCAN_NETLIST=$(BUILD)/views/$(TOP).v \
@@ -170,7 +175,7 @@ fpcheck: place
 
 # The power sources of the sign-off configuration follow the die, which follows the synthesized area.
 feeds: pdn
-	python3 flow/feeds.py $(BUILD) signoff/$(TOP).toml
+	python3 flow/feeds.py $(BUILD) signoff/$(TOP).common.toml
 
 # The flipped macro must fail the check.
 fpcheck-test:
