@@ -841,5 +841,65 @@ capture whenever the pattern sets its load enable (run 33's netlist, and run 39'
      - 64
      - context RAMs, port 1
 
-A pattern must mask these flops at the unload that follows its capture.
+In release 1.4 a pattern must mask these flops at the unload that follows its capture. Release 1.5 removes the mask
+with a bypass in each wrapper.
+
+SRAM test bypass
+~~~~~~~~~~~~~~~~
+
+With scan_mode high each wrapper's read data is a function of that wrapper's own port inputs in the same cycle, and
+with scan_mode low it is the macro's, exactly as in release 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper output
+     - In scan mode
+   * - ``sram_512x32.rdata``
+     - ``wdata ^ {21'd0, addr, we, cs}``
+   * - ``sram_256x32.rdata``
+     - ``wdata ^ {22'd0, addr, we, cs}``
+   * - ``sram_256x32.rdata1``
+     - ``{wdata[15:0], wdata[31:16]} ^ {23'd0, addr1, cs1}``
+
+Each input bit reaches one read-data bit through a single exclusive OR, so a fault on it shows in a flop whatever the
+other bits hold, and the write data sets each read-data bit to either value. Port 1 of the context RAMs has no data
+input, so it reads the write data turned by half a word, and its select and address go into bits that port 0 does not
+use for its own. The change is ``eco/sram_bypass.patch`` on the two wrappers.
+
+The estimate was one 2-input mux and at most one XOR for each read-data bit: 352 muxes, 11 XORs in each 512 x 32
+wrapper and 19 in each 256 x 32, 453 cells and a few buffers for scan_mode. Synthesis of the patched RTL gives 520,
+since it maps the mux to an a22o_1 with scan_mode and its complement, adds an inverter and a clkbuf_16 or buf_12 per
+wrapper for those two nets, and folds chip select and write enable into the XORs with some and2, nand2 and a21o gates.
+
+The mux sits on the half-cycle read path from the macro's dout pins to the read-data flops, which had 2.160 ns of setup
+slack at ss_100C_1v60 in run 39. An a22o_1 costs about 0.4 ns there, and a cell that legalizing moves 200 um from its
+pin about 0.2 ns more in wire, so about 1.5 ns should remain. The other inputs of each cell (the write data, the
+address and the selects) come from core_clk flops a full cycle earlier and are timed only in shift and capture, where
+scan_clk runs at 40 ns. scan_mode is held by case analysis in every mode, so its new loads are judged for slew and
+capacitance alone. In func and shift the bypass adds load to the write data and address nets, which feed the macro's
+pins with 0.75 ns of slew allowed.
+
+The new cells go beside each macro's dout pins. The ECO stage starts each cell that reads a dout pin 2 um outside the
+macro's edge at that pin, and the others at the mean of the new cells that they connect to, and legalizes them with
+every release 1.4 cell locked, so only new cells move.
+
+The ECO itself (``eco/``) leaves release 1.4's RTL, scripts and database as they are. ``make`` applies the patch to a
+copy of ``rtl/`` and synthesizes it with release 1.4's script and settings. ``eco/bypass_cells.py`` takes from that
+netlist the fan-in cones of every wrapper's read-data outputs, back to the wrapper's inputs and the macro's dout pins.
+The cones are the new cells, since in release 1.4 the outputs were the macro's pins. Gate and net names differ between
+the two syntheses, so each input at a cone's edge is found in the routed database through a pin of release 1.4's
+wrapper that it reaches (the macro's first), and where the layout's repair replaced the write enable's inverter, through
+the inverter that now drives the macro's ``web0``. ``eco/bypass_stage.tcl`` then, on release 1.4's finished
+database:
+
+- removes the fill and locks every cell;
+- moves each dout pin that a cone reads to a new net, creates the cells and nets, and drives the old read-data nets
+  from the cones;
+- places and legalizes the new cells, removes the wires of every net whose pins changed (1,242 of them), and routes
+  those nets again, incrementally;
+- repairs antennas on the new routes, places the fill again and saves the database.
+
+Release 1.4 has no spare cells, so the ECO adds cells on free sites and routes on every layer. It is not a metal-only
+change.
 

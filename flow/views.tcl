@@ -12,7 +12,8 @@ read_liberty [dict get [dict create slow $slow_lib typical $typical_lib fast $fa
 foreach lib [glob $build/kit/*.lib] {
     read_liberty $lib
 }
-read_db $build/finish/$design.odb
+# VIEW_DB names another finished database, such as the SRAM test bypass's.
+read_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build/finish/$design.odb"}]
 
 # PARASITICS
 # The hand-off's models are written from sign-off's parasitics, which read about 3% heavier on the clock trees than

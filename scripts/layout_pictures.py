@@ -10,10 +10,10 @@ def fail(message):
 
 
 # INPUTS
-# Given with klayout -rd: def_file, lef_files (separated by spaces), rtl_file, picture (placement or clock), png and
-# width in pixels.
+# Given with klayout -rd: def_file, lef_files (separated by spaces), rtl_file, picture (placement, clock or added),
+# png and width in pixels. The added picture also takes start_def, the layout that an ECO started from.
 picture_width = int(width)
-if picture not in ("placement", "clock"):
+if picture not in ("placement", "clock", "added"):
     fail(f"pictures: no picture named {picture}")
 
 UNIT_COLORS = [0xe6194b, 0x3cb44b, 0xffe119, 0x4363d8, 0xf58231, 0x911eb4, 0x46f0f0, 0xf032e6, 0xbcf60c,
@@ -75,7 +75,7 @@ with open(def_file) as layout_def:
                 section = "nets"
             continue
         if words[0] == "END":
-            if section == "nets" or picture == "placement":
+            if section == "nets" or picture != "clock":
                 break
             section = None
             continue
@@ -178,7 +178,7 @@ if picture == "placement":
         shapes_of[unit if unit else "top level and layout steps"].insert(cell_box(name))
     entries.append(("SRAM macros", None))
     title = "trk placement by unit"
-else:
+elif picture == "clock":
     # CLOCK TREES
     # Each clock is followed from its pin through buffers, inverters and the SRAM clock gates to the registers and
     # macros. The functional clocks also pass their clock mux, while scan_clk stops at the muxes, so its own part is
@@ -254,6 +254,43 @@ else:
     entries.append(("clock tree cells", 0xffffff))
     entries.append(("SRAM macros", None))
     title = "trk clock trees"
+
+if picture == "added":
+    # CELLS ADDED BY AN ECO
+    start_cells = set()
+    with open(start_def) as start:
+        inside = False
+        for line in start:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                start_cells.add(line.split()[1])
+    if not start_cells:
+        fail(f"pictures: {start_def} has no components")
+    faint = layer(0x383838)
+    added = []
+    for name, (master, *rest) in cells.items():
+        if name in macros or SKIPPED_CELL.search(master):
+            continue
+        if name in start_cells:
+            faint.insert(cell_box(name))
+        else:
+            added.append(name)
+    if not added:
+        fail("pictures: the layout has no cell that its start lacks")
+    marks = layer(0xff3030)
+    diodes = layer(0x40c0ff)
+    marker = 4 * um
+    for name in added:
+        center = cell_box(name).center()
+        shapes = diodes if "__diode_" in cells[name][0] else marks
+        shapes.insert(pya.Box(center.x - marker, center.y - marker, center.x + marker, center.y + marker))
+    print(f"pictures: {len(added)} cells added to the start layout")
+    entries = [("cells added by the ECO", 0xff3030), ("antenna diodes added", 0x40c0ff),
+               ("release 1.4 cells", 0x383838), ("SRAM macros", None)]
+    title = "trk SRAM test bypass"
 
 # LEGEND
 swatches = {}

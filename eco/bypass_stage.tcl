@@ -1,0 +1,504 @@
+# Environment: FLOW_BUILD (release 1.4's build), BYPASS_EDITS (eco/bypass_cells.py's list), BYPASS_OUT.
+source flow/settings.tcl
+set edits_file $::env(BYPASS_EDITS)
+set out $::env(BYPASS_OUT)
+read_stage finish
+set_thread_count $route_threads
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The fill goes; it is placed again once the new cells stand.
+remove_fillers
+
+# Every release 1.4 cell keeps its place.
+set standing {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend standing $inst
+    }
+}
+puts "bypass: [llength $standing] release 1.4 cells locked"
+global_route -start_incremental
+
+proc iterm_of {inst_name pin} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "bypass: instance $inst_name is not in the database"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "bypass: $inst_name has no pin $pin"
+    }
+    return $iterm
+}
+
+# READ THE EDITS
+# Every net at the cones' edges is looked up before anything changes.
+set records {}
+set channel [open $edits_file]
+while {[gets $channel line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lappend records [split $line "\t"]
+}
+close $channel
+
+# A net's drivers back through buffers and inverters, with the parity of the inversions: a list of
+# {net parity} from the net itself, and where the walk ended (a port's name or the driving pin).
+proc trace_back {net} {
+    set chain [list [list $net 0]]
+    set parity 0
+    while 1 {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list $chain [list port [$bterm getName]]]
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "bypass: net [$net getName] has no driver"
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {__(clk)?inv(lp)?_\d+$} $master]} {
+            set parity [expr {1 - $parity}]
+        } elseif {![regexp {__(clk)?(buf|dlygate|dlybuf|dlymetal)} $master]} {
+            return [list $chain [list pin $driver]]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend chain [list $net $parity]
+    }
+}
+
+# The gate in front of a macro select pin, with the net of its scan_mode input and the nets of its others.
+proc select_gate {macro_name pin} {
+    lassign [trace_back [[iterm_of $macro_name $pin] getNet]] chain end
+    if {[lindex $end 0] ne "pin"} {
+        error "bypass: $macro_name/$pin is driven from a port"
+    }
+    set gate [[lindex $end 1] getInst]
+    set scan {}
+    set others {}
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm isSpecial] || [$iterm getNet] eq "NULL"} continue
+        lassign [trace_back [$iterm getNet]] input_chain input_end
+        if {$input_end eq {port scan_mode}} {
+            lappend scan $input_chain
+        } else {
+            lappend others [$iterm getNet]
+        }
+    }
+    if {[llength $scan] != 1 || [llength $others] != 1} {
+        error "bypass: [$gate getName] in front of $macro_name/$pin has [llength $scan] scan_mode inputs and [llength $others] others"
+    }
+    return [list [lindex $scan 0] [lindex $others 0]]
+}
+
+# NETS AT THE CONES' EDGES
+# Data and address bits are the macro's own pin nets. The write enable is web0's net, which the taps below invert.
+# Chip selects and scan_mode are the inputs of the gate in front of the select pin, told apart by tracing to the
+# scan_mode port; the layout's repair chained some wrappers' scan_mode inverters behind others', so scan_mode is the
+# net nearest the gate whose parity to the port is even.
+set nets [dict create]
+set taps [dict create]
+foreach record $records {
+    set kind [lindex $record 0]
+    if {$kind eq "OLD"} {
+        lassign $record kind key inst_name pin
+        dict set nets $key [[iterm_of $inst_name $pin] getNet]
+        continue
+    }
+    if {$kind ne "IN"} continue
+    lassign $record kind key inst_name pin
+    set path [lindex [split $key :] 1]
+    set port [lindex [split $key :] 2]
+    set macro_name $path/u_macro
+    switch -regexp -matchvar found -- $port {
+        {^(wdata|addr|addr1)\[} {
+            if {[file tail $inst_name] ne "u_macro"} {
+                error "bypass: $key is not taken at a macro pin"
+            }
+            set iterm [iterm_of $inst_name $pin]
+            set net [$iterm getNet]
+        }
+        {^we$} {
+            set iterm [iterm_of $macro_name web0]
+            set net [$iterm getNet]
+        }
+        {^(cs|cs1)$} {
+            set select_pin [expr {$port eq "cs" ? "csb0" : "csb1"}]
+            set iterm [iterm_of $macro_name $select_pin]
+            set net [lindex [select_gate $macro_name $select_pin] 1]
+        }
+        {^scan_mode$} {
+            set iterm [iterm_of $macro_name csb0]
+            set chain [lindex [select_gate $macro_name csb0] 0]
+            set port_parity [lindex $chain end 1]
+            set net NULL
+            foreach link $chain {
+                if {[lindex $link 1] == $port_parity} {
+                    set net [lindex $link 0]
+                    break
+                }
+            }
+        }
+        default {
+            error "bypass: no rule for the wrapper input $port"
+        }
+    }
+    if {$net eq "NULL"} {
+        error "bypass: no net found for $key"
+    }
+    dict set nets $key $net
+    dict set taps $key $iterm
+}
+
+# APPLY THEM
+# New names take the wrapper's path as the database spells it, brackets escaped.
+proc db_name {name} {
+    set macro [[ord::get_db_block] findInst [file dirname $name]/u_macro]
+    if {$macro eq "NULL"} {
+        error "bypass: no macro under [file dirname $name]"
+    }
+    return "[string range [$macro getName] 0 end-8]/[file tail $name]"
+}
+
+set changed [dict create]          ;# nets whose pins change, by name
+set pin_places [dict create]       ;# new net -> macro pin location
+set wrapper_pins [dict create]     ;# wrapper path -> macro pin locations
+proc outside_macro {iterm} {
+    # The pin's place pushed out of the macro's halo through its nearest edge.
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set margin [expr {int(($::macro_halo + 2.0) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set left [expr {$x - [$box xMin]}]
+    set right [expr {[$box xMax] - $x}]
+    set bottom [expr {$y - [$box yMin]}]
+    set top [expr {[$box yMax] - $y}]
+    set nearest [lindex [lsort -real [list $left $right $bottom $top]] 0]
+    if {$nearest == $left} { return [list [expr {[$box xMin] - $margin}] $y] }
+    if {$nearest == $right} { return [list [expr {[$box xMax] + $margin}] $y] }
+    if {$nearest == $bottom} { return [list $x [expr {[$box yMin] - $margin}]] }
+    return [list $x [expr {[$box yMax] + $margin}]]
+}
+
+set added_nets 0
+foreach record $records {
+    set kind [lindex $record 0]
+    switch $kind {
+        SPLIT {
+            lassign $record kind inst_name pin net_name
+            set iterm [iterm_of $inst_name $pin]
+            set old [$iterm getNet]
+            dict set changed [$old getName] $old
+            set net [odb::dbNet_create $block [db_name $net_name]]
+            if {$net eq "NULL"} {
+                error "bypass: net $net_name could not be created"
+            }
+            incr added_nets
+            $iterm disconnect
+            $iterm connect $net
+            dict set nets "new:$net_name" $net
+            dict set changed [$net getName] $net
+            set place [outside_macro $iterm]
+            dict set pin_places [$net getName] $place
+            dict lappend wrapper_pins [file dirname $inst_name] $place
+        }
+        NET {
+            lassign $record kind net_name
+            set net [odb::dbNet_create $block [db_name $net_name]]
+            if {$net eq "NULL"} {
+                error "bypass: net $net_name could not be created"
+            }
+            incr added_nets
+            dict set nets "new:$net_name" $net
+            dict set changed [$net getName] $net
+        }
+    }
+}
+
+set new_cells {}
+set wrapper_of [dict create]
+foreach record $records {
+    if {[lindex $record 0] ne "CELL"} continue
+    set inst_name [lindex $record 1]
+    set master_name [lindex $record 2]
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "bypass: cell type $master_name is not in the libraries"
+    }
+    set inst [odb::dbInst_create $block $master [db_name $inst_name]]
+    if {$inst eq "NULL"} {
+        error "bypass: instance $inst_name could not be created"
+    }
+    dict set wrapper_of [$inst getName] [file dirname $inst_name]
+    foreach {pin key} [lrange $record 3 end] {
+        if {![dict exists $nets $key]} {
+            error "bypass: $inst_name/$pin names $key, which no edit defines"
+        }
+        set net [dict get $nets $key]
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "bypass: $master_name has no pin $pin"
+        }
+        $iterm connect $net
+        dict set changed [$net getName] $net
+    }
+    lappend new_cells $inst
+}
+puts "bypass: [llength $new_cells] cells and $added_nets nets added, [dict size $changed] nets to route again"
+
+# PLACES
+# A cell that reads a macro pin's new net starts beside that pin, and the others at the mean of the new cells that
+# they drive. The write data and address fan out to both ports of a context RAM, on opposite edges, so a cell placed
+# by the nets that it reads could land on the wrong side of the macro.
+set places [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $pin_places [$net getName]]} {
+            dict set places [$inst getName] [dict get $pin_places [$net getName]]
+            break
+        }
+    }
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $new_cells {
+        set name [$inst getName]
+        if {[dict exists $places $name]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm isSpecial] || ![$iterm isOutputSignal]} continue
+            foreach other [$net getITerms] {
+                set other_name [[$other getInst] getName]
+                if {$other_name ne $name && [dict exists $places $other_name]} {
+                    lassign [dict get $places $other_name] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {[llength $xs]} {
+            dict set places $name [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+        }
+    }
+}
+foreach inst $new_cells {
+    set name [$inst getName]
+    if {[dict exists $places $name]} continue
+    set pins [dict get $wrapper_pins [dict get $wrapper_of $name]]
+    set xs {}
+    set ys {}
+    foreach place $pins {
+        lappend xs [lindex $place 0]
+        lappend ys [lindex $place 1]
+    }
+    dict set places $name [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+        [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+# TAPS
+# A cone input whose new loads start more than tap_distance from the net's pin at the macro is taken through a
+# buffer beside that pin. The long wire to the cones then hangs on the buffer, and the functional net gains one
+# short stub. Without it, run 43's write enables and chip selects, driven by nor3_1 and or2_0 gates, reached 7 ns
+# of slew and missed setup into the macros' clock gates by up to 6.3 ns.
+set tap_buffer sky130_fd_sc_hd__buf_8
+set tap_distance 100.0
+set tap_master [$db findMaster $tap_buffer]
+set inverter_master [$db findMaster sky130_fd_sc_hd__inv_2]
+set taps_added 0
+foreach key [lsort [dict keys $taps]] {
+    set net [dict get $nets $key]
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach load [$net getITerms] {
+        set load_name [[$load getInst] getName]
+        if {[dict exists $places $load_name]} {
+            lappend loads $load
+            lassign [dict get $places $load_name] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $loads]} continue
+
+    # The tap stands beside the net's own pin nearest the new loads, so that the net gains a short stub.
+    set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set origin {}
+    set nearest {}
+    foreach pin [$net getITerms] {
+        if {[dict exists $places [[$pin getInst] getName]] || [$pin isOutputSignal]} continue
+        if {[[[$pin getInst] getMaster] getType] eq "BLOCK"} {
+            set place [outside_macro $pin]
+        } else {
+            lassign [$pin getAvgXY] found x y
+            set place [list $x $y]
+        }
+        set distance [expr {hypot([lindex $place 0] - $center_x, [lindex $place 1] - $center_y)}]
+        if {$nearest eq {} || $distance < $nearest} {
+            set nearest $distance
+            set origin $place
+        }
+    }
+    if {$origin eq {}} {
+        error "bypass: the net of $key has no pin to tap beside"
+    }
+    set far 0.0
+    foreach x $xs y $ys {
+        set far [expr {max($far, hypot($x - [lindex $origin 0], $y - [lindex $origin 1]) / $dbu)}]
+    }
+    set path [lindex [split $key :] 1]
+    set port [string map {[ _ ] {}} [lindex [split $key :] 2]]
+    if {$port ne "we" && $far <= $tap_distance} continue
+
+    # The write enable is read at web0 through an inverter, so that the last inverter into web0 is observed too.
+    set master [expr {$port eq "we" ? $inverter_master : $tap_master}]
+    set buffer [odb::dbInst_create $block $master [db_name $path/bypass_tap_$port]]
+    set tap_net [odb::dbNet_create $block [db_name $path/bypass_tapped_$port]]
+    if {$buffer eq "NULL" || $tap_net eq "NULL"} {
+        error "bypass: the tap of $key could not be created"
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $tap_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm [expr {$port eq "we" ? "Y" : "X"}]] connect $tap_net
+    dict set changed [$tap_net getName] $tap_net
+    dict set places [$buffer getName] $origin
+    lappend new_cells $buffer
+    incr added_nets
+    incr taps_added
+}
+puts "bypass: $taps_added inputs taken through a buffer beside their macro pin"
+
+foreach inst $new_cells {
+    lassign [dict get $places [$inst getName]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+set_placement_padding -masters $padded_cells -left 1 -right 1
+detailed_placement -max_displacement {400 100}
+check_placement
+
+# The moves that legalizing made.
+set moved {}
+foreach inst $new_cells {
+    lassign [dict get $places [$inst getName]] x y
+    lassign [$inst getLocation] placed_x placed_y
+    lappend moved [expr {hypot($placed_x - $x, $placed_y - $y) / $dbu}]
+}
+set moved [lsort -real $moved]
+puts [format "bypass: legalizing moved the new cells by %.1f um at the median and %.1f um at most" \
+    [lindex $moved [expr {[llength $moved] / 2}]] [lindex $moved end]]
+
+# ELECTRICAL REPAIR
+# Some select gates stand 1,200 um from their macro, and some dout pins allow 28 fF, so the new nets are repaired
+# for slew and capacitance against the constraints' 0.75 ns. Release 1.4's cells and every net that the ECO did not
+# touch are held, so the repair buffers and sizes new cells and the changed nets alone.
+set ::env(SIGNOFF_ROLE) slow
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# scan_mode is held by case analysis, which would hide its new nets from the repair.
+unset_case_analysis [get_ports scan_mode]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_dont_use $dont_use
+estimate_parasitics -placement
+set held_insts {}
+foreach inst $standing {
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $changed [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+set before [llength [$block getInsts]]
+# The routed new nets read up to 23% more slew than these estimates, and one dout pin 5% more capacitance.
+repair_design -slew_margin 30 -cap_margin 10
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+set standing_names [dict create]
+foreach inst $standing {
+    dict set standing_names [$inst getName] 1
+}
+set repaired 0
+foreach inst [$block getInsts] {
+    if {[dict exists $standing_names [$inst getName]] || [$inst isFixed]} continue
+    incr repaired
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+puts "bypass: [expr {[llength [$block getInsts]] - $before}] cells from the electrical repair, $repaired new cells in all"
+detailed_placement -max_displacement {400 100}
+check_placement
+
+# Nets whose pins changed lose their wires and are routed again; no other net is touched here.
+foreach {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+foreach inst $standing {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+check_supplies
+
+file mkdir $out
+set channel [open $out/changed_nets.txt w]
+foreach name [lsort [dict keys $changed]] {
+    puts $channel $name
+}
+close $channel
+write_db $out/placed.odb
+
+# ROUTING
+detailed_route -output_drc $out/drc.rpt -verbose 1
+
+# ANTENNAS
+# The router repairs antennas on the nets that it routes. Any pin that the check still lists stops the stage.
+check_antennas -report_file $out/antenna.rpt
+set channel [open $out/antenna.rpt]
+set violated [regexp -all -line {VIOLATED} [read $channel]]
+close $channel
+if {$violated} {
+    error "bypass: the antenna check lists $violated ratios over their limits, see $out/antenna.rpt"
+}
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+check_supplies
+
+write_db $out/$design.odb
+write_def $out/$design.def
+puts "bypass: stage saved"
