@@ -8,21 +8,22 @@ checks-test: capture-sim-test
 CAPTURE_SCANDEF = $(BUILD)/chains/$(TOP).scandef
 CAPTURE_MACROS = $(foreach name,$(SRAM_NAMES),$(KIT)/sky130_sram_macros/lib/$(name)_TT_1p8V_25C.lib)
 
-capture_inputs = for file in $(BUILD)/synth/$(TOP).v $(SCAN_NETLIST) $(CAPTURE_SCANDEF); do \
+# $(1): input files
+capture_inputs = for file in $(1); do \
     test -e $$file || { echo "capture-sim: $$file is missing"; exit 1; }; done
 
-# $(1): output folder
+# $(1): output folder, $(2): synthesized netlist
 define capture_netlist
 rm -rf $(1) && mkdir -p $(1)
-CAPTURE_LIBERTY=$(SLOW_LIB) CAPTURE_MACROS="$(CAPTURE_MACROS)" CAPTURE_NETLIST=$(BUILD)/synth/$(TOP).v \
+CAPTURE_LIBERTY=$(SLOW_LIB) CAPTURE_MACROS="$(CAPTURE_MACROS)" CAPTURE_NETLIST=$(2) \
     CAPTURE_JSON=$(1)/synth.json yosys -q -l $(1)/yosys.log -c scripts/capture_netlist.tcl > /dev/null \
     || { tail -20 $(1)/yosys.log; exit 1; }
 endef
 
-# $(1): netlist folder, $(2): folder for the expected values, $(3): chain order, $(4): routed netlist
+# $(1): netlist folder, $(2): folder for the expected values, $(3): chain order, $(4): routed netlist, $(5): options
 define capture_expect
 mkdir -p $(2)
-python3 scripts/capture_expect.py --json $(1)/synth.json --scandef $(3) --routed $(4) --out $(2) \
+python3 scripts/capture_expect.py --json $(1)/synth.json --scandef $(3) --routed $(4) --out $(2) $(5) \
     > $(2)/expect.log; status=$$?; cat $(2)/expect.log; exit $$status
 endef
 
@@ -30,8 +31,8 @@ endef
 capture_files = python3 scripts/sim_files.py --out $(3) --bench scripts/capture_tb.sv --netlist $(2) --plusarg=+capture=$(1)
 
 capture-sim: $(CAPTURE_SCANDEF)
-	@$(capture_inputs)
-	$(call capture_netlist,$(CHECKS)/capture)
+	@$(call capture_inputs,$(BUILD)/synth/$(TOP).v $(SCAN_NETLIST) $(CAPTURE_SCANDEF))
+	$(call capture_netlist,$(CHECKS)/capture,$(BUILD)/synth/$(TOP).v)
 	$(call capture_expect,$(CHECKS)/capture,$(CHECKS)/capture,$(CAPTURE_SCANDEF),$(SCAN_NETLIST))
 	rm $(CHECKS)/capture/synth.json
 	$(call capture_files,$(CHECKS)/capture,$(SCAN_NETLIST),$(CHECKS)/capture/capture.f)
@@ -46,8 +47,8 @@ capture-sim: $(CAPTURE_SCANDEF)
 CAPTURE_VICTIM = u_capture/cap_complete$$_DFF_PN0_
 CAPTURE_DONOR = u_capture/cap_state_l1[0]$$_DFF_PN0_
 capture-sim-test: $(CAPTURE_SCANDEF)
-	@$(capture_inputs)
-	$(call capture_netlist,$(CHECKS)/capture_test)
+	@$(call capture_inputs,$(BUILD)/synth/$(TOP).v $(SCAN_NETLIST) $(CAPTURE_SCANDEF))
+	$(call capture_netlist,$(CHECKS)/capture_test,$(BUILD)/synth/$(TOP).v)
 	$(call capture_expect,$(CHECKS)/capture_test,$(CHECKS)/capture_test,$(CAPTURE_SCANDEF),$(SCAN_NETLIST))
 
 	python3 tests/cases/capture_d_rewired.py $(SCAN_NETLIST) $(CHECKS)/capture_test/rewired.v '$(CAPTURE_VICTIM)' '$(CAPTURE_DONOR)'

@@ -13,6 +13,7 @@ parser.add_argument("--routed", help="routed netlist whose scan flops must be ex
 parser.add_argument("--out", required=True, help="folder for the bench's files")
 parser.add_argument("--patterns", type=int, default=8)
 parser.add_argument("--seed", type=int, default=2026)
+parser.add_argument("--unknown-limit", type=int, help="most flops that may be unknown in some pattern")
 args = parser.parse_args()
 
 CHAINS = 8
@@ -472,3 +473,5 @@ for pattern in range(args.patterns):
     print(f"capture_expect: pattern {pattern}: {count} flops unknown, not compared")
 print(f"capture_expect: {len(unobserved)} flops unknown in some pattern ({always} in every one), "
       f"{len(groups)} registers, listed in unobserved.txt")
+if args.unknown_limit is not None and len(unobserved) > args.unknown_limit:
+    fail(f"{len(unobserved)} flops unknown, over the limit of {args.unknown_limit}")

@@ -1,0 +1,1 @@
+s/^  assign rdata = scan_mode ? bypass_rdata : macro_rdata;$/  assign rdata = ~scan_mode ? bypass_rdata : macro_rdata;/
