@@ -226,13 +226,99 @@ or check that covers it.
        clocked, so its unload is unknown.
      - minor
      - The 352 flops that take read data within one cycle are named in :doc:`plan` (SRAM observability), and a pattern
-       must mask them.
+       on release 1.4 must mask them. Release 1.5's bypass gives them known values in scan mode (B1 to B10).
      - capture-sim (these flops are evaluated as unknown and not compared; every other flop is)
    * - C4
      - scan_mode changes while a clock at the muxes is high, and the plain mux passes a runt pulse to a tree.
      - serious
      - The protocol changes scan_mode only with every clock at the muxes low (:doc:`integration`, Scan test).
      - the protocol alone; no simulation or timing check covers it
+
+SRAM test bypass
+----------------
+
+Release 1.5 adds the SRAM test bypass as an ECO on release 1.4's routed layout (:doc:`plan`, Test). The change was
+read against the requirements, the release 1.4 plan and the ECO's scripts, and against the first sign-off of the
+ECO's layout (run 43). Each row is a fault or hazard and the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Context bank 1's bypass muxes select the bypass in func. The ECO took bank 1's scan_mode from the input of
+       ``u_engine/u_bank1/_010_``, which the layout's repair had chained behind bank 0's inverter, so that net is the
+       complement of scan_mode. Every context read returns a wrong high word.
+     - critical
+     - The ECO stage finds scan_mode by tracing the select gate's input back to the port, and takes the net nearest
+       the gate whose parity to the port is even.
+     - sign-off equiv against the patched synthesis (run 43 failed 65 registers); ``make bypass-equiv`` (the two
+       routed netlists with scan_mode and scan_en low); gate-level bench in sign-off
+   * - B2
+     - L5 bank 4's read-data bit 1 takes the complement of the write enable in scan mode, since ``_037_`` is one of five
+       inverters that repair placed in front of web0 and its input is the inverted enable.
+     - serious
+     - The write enable is the first net of odd parity behind the macro's web0 pin, traced through buffers and
+       inverters.
+     - sign-off equiv with scan_mode free (the 65th register of run 43); ``make bypass-capture-sim``
+   * - B3
+     - The new cells load the nets of the select, write enable and data inputs with wires of up to 600 um. Run 43
+       read 7.3 ns of slew on a context RAM data pin, 559 pins over the slew limit, and a setup miss of 6.26 ns into
+       L5 bank 0's clock gate enable from a nor3_1 that drives the write enable.
+     - blocking
+     - Each input whose new loads start more than 100 um from its pin at the macro is taken through a buf_4 beside
+       that pin (342 taps).
+     - sign-off slack and electrical items (run 44)
+   * - B4
+     - The a22o_1 mux lies on the half-cycle read path. A cell moved far from its dout pin adds wire on both sides and
+       could take 1.2 ns of the 2.160 ns at ss_100C_1v60.
+     - moderate
+     - The cells start outside the macro's 20 um halo beside their pin, so legalizing moves them 3 um at the median.
+     - sign-off setup at ss_100C_1v60 on the read-data endpoints (run 44)
+   * - B5
+     - 842 nets had no parasitics in run 43, because the new cells under the ring wrappers were created with bare
+       brackets while release 1.4's names escape them.
+     - blocking
+     - New cells and nets take the wrapper's path as the database spells it. A tap buffer and its net must differ in
+       name too, or the netlist has a cell and a wire of one name.
+     - sign-off parasitics item (run 44)
+   * - B6
+     - scan_mode now reaches 352 read-data D pins. A scan_mode change with a clock running could load a glitch.
+     - minor
+     - No change. The protocol changes scan_mode only with the clocks stopped (C4), and the first edge after entry
+       is a shift, so D is ignored. After exit the reset clears read_taken and the read strobes, and read_word holds
+       test data only until the next read, as in release 1.4.
+     - the protocol (:doc:`integration`, Scan test)
+   * - B7
+     - In shift the bypass inputs toggle every cycle, so the cones and the read-data nets toggle too, where they were
+       still in release 1.4.
+     - minor
+     - No change. About 1.7 mW at ss_100C_1v60, and no bypass output reaches a clock, reset, SCE or SCD pin.
+     - scan flush through every chain on the ECO's netlist; sign-off slack in shift
+   * - B8
+     - An unknown value reaches the bypass in capture.
+     - minor
+     - No change. Every bypass input comes from scanned flops through logic, and the dout term is blocked by the
+       complement of scan_mode in the a22o or by the mux select.
+     - ``make bypass-capture-sim`` with no flop unknown
+   * - B9
+     - A comparison with scan_mode low does not prove the bypass itself, and the RTL bench never raises scan_mode.
+     - serious
+     - Sign-off equiv compares the ECO's netlist with the patched synthesis with scan_mode free. The wrapper bench
+       gains a scan-mode section against the table in :doc:`plan` as a patch of its own.
+     - sign-off equiv; ``make bypass-unit``
+   * - B10
+     - The select gates, the clock gate enables and the write enable's inverters still reach only macro pins in
+       capture, and so do the tap buffers' stubs.
+     - minor
+     - No change. Those cells drive macro pins alone in every mode, so a fault on them shows only through the
+       macro. They are listed by class with their reason.
+     - ``make observability``
 
 Notes
 -----

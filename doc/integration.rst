@@ -278,9 +278,12 @@ of zero. It leaves untimed the SRAM pins, since no clock reaches a deselected ma
 synchronizer, which scan_mode holds inactive. The kit's scan flops check D and SCD whatever SCE holds, so the timer
 checks the same pins in shift and capture, and the two modes' slack is the same.
 
-The SRAM read ports hold their last word in test, so the flops that take read data through logic within one cycle
-capture a value that the pattern does not control. They are listed under SRAM observability in :doc:`plan`, and the
-logic in front of each macro's pins is neither observed nor controlled by a capture.
+On release 1.4 the SRAM read ports hold their last word in test, so the flops that take read data through logic
+within one cycle capture a value that the pattern does not control. They are listed under SRAM observability in
+:doc:`plan`, and the logic in front of each macro's pins is neither observed nor controlled by a capture. Release 1.5
+bypasses the macros in scan mode: each wrapper's read data is then its write data with its selects and address added
+in (:doc:`plan`, SRAM test bypass), so every flop takes a known value, and a pattern on release 1.5 needs no mask. The
+pattern generator must model the bypass as that combinational function of the wrapper's inputs.
 
 The hand-off gives the chains in ``trk.scandef``, a DEF 5.8 file that holds only a SCANCHAINS section. It is written
 from the placement in which the chains were stitched, with every instance named as in the COMPONENTS of the routed
