@@ -331,13 +331,17 @@ foreach key [lsort [dict keys $taps]] {
     }
     if {![llength $loads]} continue
 
-    # The tap stands beside the net's own pin nearest the new loads, so that the net gains a short stub.
+    # The tap stands beside the net's own pin nearest the new loads, so that the net gains a short stub. web0's net
+    # is tapped at its driver instead, because the macro pin allows only 0.75 ns of slew and any added wire on the
+    # net would read there.
+    set port [string map {[ _ ] {}} [lindex [split $key :] 2]]
     set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set origin {}
     set nearest {}
     foreach pin [$net getITerms] {
-        if {[dict exists $places [[$pin getInst] getName]] || [$pin isOutputSignal]} continue
+        if {[dict exists $places [[$pin getInst] getName]]} continue
+        if {$port eq "we" ? ![$pin isOutputSignal] : [$pin isOutputSignal]} continue
         if {[[[$pin getInst] getMaster] getType] eq "BLOCK"} {
             set place [outside_macro $pin]
         } else {
@@ -358,7 +362,6 @@ foreach key [lsort [dict keys $taps]] {
         set far [expr {max($far, hypot($x - [lindex $origin 0], $y - [lindex $origin 1]) / $dbu)}]
     }
     set path [lindex [split $key :] 1]
-    set port [string map {[ _ ] {}} [lindex [split $key :] 2]]
     if {$port ne "we" && $far <= $tap_distance} continue
 
     # The write enable is read at web0 through an inverter, so that the last inverter into web0 is observed too.
@@ -482,6 +485,70 @@ write_db $out/placed.odb
 
 # ROUTING
 detailed_route -output_drc $out/drc.rpt -verbose 1
+
+# ELECTRICAL REPAIR ON THE ROUTES
+# A second round on the extracted routes, with the same cells and nets held, takes the new nets that the estimates
+# passed and the routes did not. This extraction read the new nets' slew about a third under sign-off's (run 44's
+# timing-only check left nine pins 0.06 to 0.11 ns over the limit), hence the margin.
+extract_parasitics -ext_model_file [dict get $corner_rules slow]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $standing_names [$inst getName]] || [$inst isFixed]} {
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_insts $inst
+        }
+    } else {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+}
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
+set before [llength [$block getInsts]]
+foreach inst $standing {
+    $inst setPlacementStatus LOCKED
+}
+global_route -start_incremental
+repair_design -slew_margin 35 -cap_margin 10
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing_names $name] || [$inst isFixed]} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "bypass: [expr {[llength [$block getInsts]] - $before}] cells from the repair on the routes, [dict size $touched] nets routed again"
+if {[dict size $touched]} {
+    detailed_placement -max_displacement {400 100}
+    foreach {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    foreach inst $standing {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    detailed_route -output_drc $out/drc.rpt -verbose 1
+} else {
+    global_route -end_incremental
+    foreach inst $standing {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # ANTENNAS
 # The router repairs antennas on the nets that it routes. Any pin that the check still lists stops the stage.
