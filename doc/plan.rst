@@ -880,9 +880,16 @@ scan_clk runs at 40 ns. scan_mode is held by case analysis in every mode, so its
 capacitance alone. In func and shift the bypass adds load to the write data and address nets, which feed the macro's
 pins with 0.75 ns of slew allowed.
 
-The new cells go beside each macro's dout pins. The ECO stage starts each cell that reads a dout pin 2 um outside the
-macro's edge at that pin, and the others at the mean of the new cells that they connect to, and legalizes them with
+The new cells go beside each macro's dout pins. The ECO stage starts each cell that reads a dout pin just outside the
+macro's 20 um halo at that pin, and the others at the mean of the new cells that they drive, and legalizes them with
 every release 1.4 cell locked, so only new cells move.
+
+The cones' inputs are the wrapper's input nets, which release 1.4 sized for the macro's pins alone. Some select gates
+stand 1,200 um from their macro, a nor3_1 drives one write enable, and the dout pins allow 28 fF. The stage therefore
+repairs every net that the ECO touched for slew and capacitance, with release 1.4's cells and every untouched net
+held, once on placement estimates and once on the extracted routes. The write enable is read at web0's net through an
+inv_1 beside its driver, so that the last inverter into web0 is observed too. The lane fence stands one row above L1
+bank 0's dout edge, so the new cells that start below it in its columns join it.
 
 The ECO itself (``eco/``) leaves release 1.4's RTL, scripts and database as they are. ``make`` applies the patch to a
 copy of ``rtl/`` and synthesizes it with release 1.4's script and settings. ``eco/bypass_cells.py`` takes from that
@@ -896,9 +903,10 @@ database:
 - removes the fill and locks every cell;
 - moves each dout pin that a cone reads to a new net, creates the cells and nets, and drives the old read-data nets
   from the cones;
-- places and legalizes the new cells, removes the wires of every net whose pins changed (1,242 of them), and routes
-  those nets again, incrementally;
-- repairs antennas on the new routes, places the fill again and saves the database.
+- places and legalizes the new cells and repairs the touched nets;
+- removes the wires of every net whose pins changed and routes those nets again, incrementally, then repairs and
+  routes once more on the extracted routes;
+- stops if the antenna check lists a pin, places the fill again and saves the database.
 
 Release 1.4 has no spare cells, so the ECO adds cells on free sites and routes on every layer. It is not a metal-only
 change.

@@ -305,85 +305,70 @@ foreach inst $new_cells {
         [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
 }
 
-# TAPS
-# A cone input whose new loads start more than tap_distance from the net's pin at the macro is taken through a
-# buffer beside that pin. The long wire to the cones then hangs on the buffer, and the functional net gains one
-# short stub. Without it, run 43's write enables and chip selects, driven by nor3_1 and or2_0 gates, reached 7 ns
-# of slew and missed setup into the macros' clock gates by up to 6.3 ns.
-set tap_buffer sky130_fd_sc_hd__buf_8
-set tap_distance 100.0
-set tap_master [$db findMaster $tap_buffer]
-set inverter_master [$db findMaster sky130_fd_sc_hd__inv_2]
+# LANE FENCE
+# The lane fence stands one row above L1 bank 0's dout edge, past the halo. New cells that start below the fence in
+# its columns join it and start inside, or legalizing carries them 200 um round it and the dout pins, which allow
+# 28 fF, get chains of repair buffers.
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        set reach [expr {int(40.0 * $dbu)}]
+        foreach inst $new_cells {
+            lassign [dict get $places [$inst getName]] x y
+            if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] - $reach || $y > [$box yMax]} continue
+            $region addInst $inst
+            dict set places [$inst getName] [list $x [expr {max($y, [$box yMin] + int(2.0 * $dbu))}]]
+        }
+    }
+}
+
+# WRITE ENABLE TAPS
+# The write enable is read at web0's net through an inverter beside the net's driver, so that the last inverter into
+# web0 is observed in capture. web0's net keeps its wires and gains only the inverter's pin: routed again, one such
+# net came out 150 um longer and over the 0.75 ns slew limit at the macro pin.
+set inverter_master [$db findMaster sky130_fd_sc_hd__inv_1]
+set kept [dict create]
 set taps_added 0
 foreach key [lsort [dict keys $taps]] {
+    if {[lindex [split $key :] 2] ne "we"} continue
     set net [dict get $nets $key]
     set loads {}
-    set xs {}
-    set ys {}
     foreach load [$net getITerms] {
-        set load_name [[$load getInst] getName]
-        if {[dict exists $places $load_name]} {
+        if {[dict exists $places [[$load getInst] getName]]} {
             lappend loads $load
-            lassign [dict get $places $load_name] x y
-            lappend xs $x
-            lappend ys $y
         }
     }
     if {![llength $loads]} continue
-
-    # The tap stands beside the net's own pin nearest the new loads, so that the net gains a short stub. web0's net
-    # is tapped at its driver instead, because the macro pin allows only 0.75 ns of slew and any added wire on the
-    # net would read there.
-    set port [string map {[ _ ] {}} [lindex [split $key :] 2]]
-    set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set origin {}
-    set nearest {}
     foreach pin [$net getITerms] {
-        if {[dict exists $places [[$pin getInst] getName]]} continue
-        if {$port eq "we" ? ![$pin isOutputSignal] : [$pin isOutputSignal]} continue
-        if {[[[$pin getInst] getMaster] getType] eq "BLOCK"} {
-            set place [outside_macro $pin]
-        } else {
+        if {[$pin isOutputSignal]} {
             lassign [$pin getAvgXY] found x y
-            set place [list $x $y]
-        }
-        set distance [expr {hypot([lindex $place 0] - $center_x, [lindex $place 1] - $center_y)}]
-        if {$nearest eq {} || $distance < $nearest} {
-            set nearest $distance
-            set origin $place
+            set origin [list $x $y]
         }
     }
     if {$origin eq {}} {
-        error "bypass: the net of $key has no pin to tap beside"
-    }
-    set far 0.0
-    foreach x $xs y $ys {
-        set far [expr {max($far, hypot($x - [lindex $origin 0], $y - [lindex $origin 1]) / $dbu)}]
+        error "bypass: the net of $key has no driving cell"
     }
     set path [lindex [split $key :] 1]
-    if {$port ne "we" && $far <= $tap_distance} continue
-
-    # The write enable is read at web0 through an inverter, so that the last inverter into web0 is observed too.
-    set master [expr {$port eq "we" ? $inverter_master : $tap_master}]
-    set buffer [odb::dbInst_create $block $master [db_name $path/bypass_tap_$port]]
-    set tap_net [odb::dbNet_create $block [db_name $path/bypass_tapped_$port]]
-    if {$buffer eq "NULL" || $tap_net eq "NULL"} {
+    set inverter [odb::dbInst_create $block $inverter_master [db_name $path/bypass_tap_we]]
+    set tap_net [odb::dbNet_create $block [db_name $path/bypass_tapped_we]]
+    if {$inverter eq "NULL" || $tap_net eq "NULL"} {
         error "bypass: the tap of $key could not be created"
     }
     foreach load $loads {
         $load disconnect
         $load connect $tap_net
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm [expr {$port eq "we" ? "Y" : "X"}]] connect $tap_net
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $tap_net
     dict set changed [$tap_net getName] $tap_net
-    dict set places [$buffer getName] $origin
-    lappend new_cells $buffer
+    dict unset changed [$net getName]
+    dict set kept [$net getName] $net
+    dict set places [$inverter getName] $origin
+    lappend new_cells $inverter
     incr added_nets
     incr taps_added
 }
-puts "bypass: $taps_added inputs taken through a buffer beside their macro pin"
+puts "bypass: $taps_added write enables read at web0 through an inverter"
 
 foreach inst $new_cells {
     lassign [dict get $places [$inst getName]] x y
@@ -453,7 +438,7 @@ foreach inst [$block getInsts] {
     incr repaired
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $kept [$net getName]]} {
             dict set changed [$net getName] $net
         }
     }
@@ -487,66 +472,69 @@ write_db $out/placed.odb
 detailed_route -output_drc $out/drc.rpt -verbose 1
 
 # ELECTRICAL REPAIR ON THE ROUTES
-# A second round on the extracted routes, with the same cells and nets held, takes the new nets that the estimates
-# passed and the routes did not. This extraction read the new nets' slew about a third under sign-off's (run 44's
-# timing-only check left nine pins 0.06 to 0.11 ns over the limit), hence the margin.
-extract_parasitics -ext_model_file [dict get $corner_rules slow]
-set masters [dict create]
-foreach inst [$block getInsts] {
-    if {[dict exists $standing_names [$inst getName]] || [$inst isFixed]} {
-        if {![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend held_insts $inst
+# Two more rounds, on the global routes, take the new nets that the placement estimates passed: a net that must go
+# round a macro, such as a context RAM's write data into its port 1 cones, is far longer routed than estimated. The
+# extraction of the detailed routes read such nets a third under sign-off's slew. On the global routes a 10% margin
+# left one pin 12 ps over in a timing-only sign-off, hence 20%.
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -global_routing
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $standing_names [$inst getName]] || [$inst isFixed]} {
+            if {![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend held_insts $inst
+            }
+        } else {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
         }
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch 1
+    }
+    set before [llength [$block getInsts]]
+    foreach inst $standing {
+        $inst setPlacementStatus LOCKED
+    }
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 10
+    foreach inst $held_insts {
+        $inst setDoNotTouch 0
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $standing_names $name] || [$inst isFixed]} continue
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $kept [$net getName]]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    puts "bypass: [expr {[llength [$block getInsts]] - $before}] cells from repair round [expr {$round + 1}] on the routes, [dict size $touched] nets routed again"
+    if {[dict size $touched]} {
+        detailed_placement -max_displacement {400 100}
+        foreach {name net} $touched {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        foreach inst $standing {
+            $inst setPlacementStatus PLACED
+        }
+        global_connect
+        detailed_route -output_drc $out/drc.rpt -verbose 1
     } else {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-}
-foreach net $held_nets {
-    $net setDoNotTouch 1
-}
-set before [llength [$block getInsts]]
-foreach inst $standing {
-    $inst setPlacementStatus LOCKED
-}
-global_route -start_incremental
-repair_design -slew_margin 35 -cap_margin 10
-foreach inst $held_insts {
-    $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $standing_names $name] || [$inst isFixed]} continue
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+        global_route -end_incremental
+        foreach inst $standing {
+            $inst setPlacementStatus PLACED
         }
-    }
-}
-puts "bypass: [expr {[llength [$block getInsts]] - $before}] cells from the repair on the routes, [dict size $touched] nets routed again"
-if {[dict size $touched]} {
-    detailed_placement -max_displacement {400 100}
-    foreach {name net} $touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    foreach inst $standing {
-        $inst setPlacementStatus PLACED
-    }
-    global_connect
-    detailed_route -output_drc $out/drc.rpt -verbose 1
-} else {
-    global_route -end_incremental
-    foreach inst $standing {
-        $inst setPlacementStatus PLACED
     }
 }
 

@@ -2,7 +2,8 @@ Run 44: second sign-off of the SRAM test bypass, electrical and slack open
 =========================================================================
 
 ``signoff run signoff/trk_bypass.toml`` on the ECO layout with traced inputs, named as the database spells them, and
-buf_4 taps on inputs whose new loads stood more than 100 um from their macro pin, built on run 41's release 1.4 build
+buf_4 taps on inputs whose new loads stood more than 100 um from their macro pin, built from the working tree on top of
+ffb9ccb on run 41's release 1.4 build
 (65 minutes). The layout is right: equivalence with the patched synthesis, the gate-level bench, the frozen
 comparison, DRC and LVS all passed. Electrical and slack did not.
 
@@ -39,12 +40,15 @@ Causes
 Fixes
 -----
 
-- A tap now stands beside the net's own pin nearest the new loads. The write enable is read at web0's net through
-  an inv_2 beside its driver, which also makes the last inverter into web0 observed in capture.
+- The write enable is read at web0's net through an inv_1 beside its driver, which also makes the last inverter into
+  web0 observed in capture.
 - A cell is placed at the mean of the new cells that it drives.
-- The taps are buf_8, and the stage repairs the new nets for slew and capacitance with release 1.4's cells and every
-  untouched net held, once on placement estimates with margins of 30% and 10%, and once more on the routed and
-  extracted nets.
+- The stage repairs every net that the ECO touched for slew and capacitance, with release 1.4's cells and every
+  untouched net held, once on placement estimates with margins of 30% and 10%, and once more on the extracted routes
+  with 35% and 10%.
+- New cells that start just below the lane fence, in its columns, join it. Without that, legalizing carried L1 bank
+  0's cells round the fence, and a 28 fF dout pin got a chain of eight repair buffers and a 0.106 ns setup miss.
 
-A sign-off of timing and electrical alone on that layout (``--only parasitics,electrical,slack``) then read setup
-+0.673 ns and hold +0.088 ns, with 8 pins over the slew limit by up to 0.105 ns, before the repair on the routes.
+Taps (a buf_4 or buf_8 beside each input whose new loads stood far from its pin) were tried on the way. With the
+repair they came to 1,004 added cells, over the goal of 1,000, and the repair alone buffers only the nets that need
+it.

@@ -42,3 +42,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 40_release_1_4_release_cut_off,2026-12-21,8b51a68,sign-off (release),,,,,,,,"signoff run --release on run 39's build: cut off when the machine was shut down, with lvs passed and drc still running; no verdict, and the build was lost"
 41_release_1_4_rebuild,2026-12-21,70b69f0,sign-off (full),0.674,0.000,0.087,0,0,650842,46335,"make signoff --record from a clean clone on a new machine: SIGNOFF PASS (29 checks); runs/signoff.csv, own check figures, database, DEF and netlist equal to run 39's; own checks pass but the cell count (58,962); worst capture hold between domains traced: core leaf 0.125 ns after the L1 leaf on a Gray bit with no logic"
 42_release_1_4_run,2026-12-21,70b69f0,sign-off (release),0.674,0.000,0.087,0,0,650842,46335,"signoff run --release on run 41's build: SIGNOFF PASS (30 checks, record 17 of 17 compared, release flag set); release 1.4"
+43_bypass_first_signoff,2026-12-21,ffb9ccb,sign-off (bypass),-6.259,,,,,,,"working tree on ffb9ccb; signoff run on the first SRAM test bypass layout on run 41's build: equiv fails 65 registers (context bank 1's select inverted by a chained scan_mode inverter, L5 bank 4's write enable inverted), 842 nets without parasitics (bare brackets in new names), 559 slew misses; stopped after timing"
+44_bypass_second_signoff,2026-12-21,ffb9ccb,sign-off (bypass),-2.289,,0.087,0,0,658065,46964,"working tree on ffb9ccb; signoff run on the traced-input bypass layout: equiv, gatesim, frozen (868 cells added, none moved), DRC and LVS pass; electrical (448 slew, 40 capacitance) and slack fail on new loads of far select gates and XORs across a context RAM; record has no bypass row"
