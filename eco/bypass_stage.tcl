@@ -475,7 +475,7 @@ detailed_route -output_drc $out/drc.rpt -verbose 1
 # Two more rounds, on the global routes, take the new nets that the placement estimates passed: a net that must go
 # round a macro, such as a context RAM's write data into its port 1 cones, is far longer routed than estimated. The
 # extraction of the detailed routes read such nets a third under sign-off's slew. On the global routes a 10% margin
-# left one pin 12 ps over in a timing-only sign-off, hence 20%.
+# left one pin 12 ps over in a timing-only sign-off, and 20% one pin 0.5 ps over in run 45, hence 25%.
 for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics -global_routing
     set masters [dict create]
@@ -497,7 +497,7 @@ for {set round 0} {$round < 2} {incr round} {
         $inst setPlacementStatus LOCKED
     }
     global_route -start_incremental
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design -slew_margin 25 -cap_margin 10
     foreach inst $held_insts {
         $inst setDoNotTouch 0
     }
