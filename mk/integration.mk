@@ -17,7 +17,7 @@ INTEGRATION_INPUTS = $(INTEGRATION_DEF) $(INTEGRATION_DB) $(SIGNOFF_OUT)/report.
 # $(1): folder of the session logs, $(2): page
 integration_tables = python3 scripts/integration_tables.py --run "$(INTEGRATION_RUN)" --commit "$(INTEGRATION_COMMIT)" \
     --def $(INTEGRATION_DEF) --database $(INTEGRATION_DB) --signoff $(SIGNOFF_OUT) --logs $(1) \
-    --config signoff/$(TOP).toml --limits signoff/$(TOP).limits.toml --out $(2)
+    --config signoff/$(TOP).common.toml --limits signoff/$(TOP).limits.toml --out $(2)
 
 # The own checks time the finished layout with the sign-off parasitics.
 integration-tables: CHECK_STAGE = finish
