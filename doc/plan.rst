@@ -813,6 +813,36 @@ capture scenes were defined only once the other repair was done, after the stage
 were timed without wires. They read scan_clk 0.35 ns early at ff_n40C_1v95, and the pass added 147 buffers that
 shift's own repair did not need.
 
+The flow's hold repair reads its own extraction, not sign-off's. At ff_n40C_1v95, on release 1.4's layout against
+run 41's sign-off parasitics (``make hold-correlation``), sign-off reads the lane write pointers into their core
+synchronizers 17 to 22 ps worse than the flow's corner extraction and 25 to 30 ps worse than the repair's, since the
+capturing core leaf arrives 28 ps later with sign-off's wires while the L1 leaf and the data move 10 to 11 ps. The
+read pointers out of the core read 9 to 12 ps better. In func the ten worst endpoints (resets and stage registers)
+differ by 1 to 9 ps, and shift equals capture row for row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Worst endpoint at ff_n40C_1v95
+     - Sign-off
+     - Flow
+     - Repair
+   * - func
+     - ``u_l5_frontend.phase[1]`` removal
+     - 0.143 ns
+     - 0.144 ns
+     - 0.150 ns
+   * - shift, capture
+     - ``u_l1_fifo.u_wr_gray_sync1.u_stage0/D``
+     - 0.088 ns
+     - 0.107 ns
+     - 0.114 ns
+
+The repair's 0.1 ns aim therefore leaves about 0.07 ns at sign-off on a Gray bit. The bypass's ECO stage repairs
+slew and capacitance only, on placement and global-route estimates, and makes no timing repair, so it reads no
+parasitics of sign-off's. Its timing is judged by sign-off alone.
+
 SRAM observability
 ~~~~~~~~~~~~~~~~~~
 
@@ -887,7 +917,7 @@ every release 1.4 cell locked, so only new cells move.
 The cones' inputs are the wrapper's input nets, which release 1.4 sized for the macro's pins alone. Some select gates
 stand 1,200 um from their macro, a nor3_1 drives one write enable, and the dout pins allow 28 fF. The stage therefore
 repairs every net that the ECO touched for slew and capacitance, with release 1.4's cells and every untouched net
-held, once on placement estimates and once on the extracted routes. The write enable is read at web0's net through an
+held, once on placement estimates and once on the global routes. The write enable is read at web0's net through an
 inv_1 beside its driver, so that the last inverter into web0 is observed too. The lane fence stands one row above L1
 bank 0's dout edge, so the new cells that start below it in its columns join it.
 
@@ -904,8 +934,8 @@ database:
 - moves each dout pin that a cone reads to a new net, creates the cells and nets, and drives the old read-data nets
   from the cones;
 - places and legalizes the new cells and repairs the touched nets;
-- removes the wires of every net whose pins changed and routes those nets again, incrementally, then repairs and
-  routes once more on the extracted routes;
+- removes the wires of every net whose pins changed and routes those nets again, incrementally, then repairs the new
+  nets once more on the global routes and routes again what that repair touched;
 - stops if the antenna check lists a pin, places the fill again and saves the database.
 
 Release 1.4 has no spare cells, so the ECO adds cells on free sites and routes on every layer. It is not a metal-only

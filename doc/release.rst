@@ -1,6 +1,43 @@
 Releases
 ========
 
+Release 1.5, in progress
+------------------------
+
+Release 1.5 adds an SRAM test bypass to release 1.4's routed layout as a functional ECO. In scan mode each SRAM
+wrapper's read data is then a function of the wrapper's own inputs (:doc:`plan`, SRAM test bypass), so a capture
+loads a known value into the 352 flops that release 1.4 must mask, and the logic in front of the macros' pins reaches
+a flop. Release 1.4's RTL, scripts and database stay as they are: the RTL change is ``eco/sram_bypass.patch``, applied
+to a copy, and the ECO stage ``eco/bypass_stage.tcl`` copies the patched synthesis's new cells into release 1.4's
+finished database with every release 1.4 cell locked. Its sign-off configuration is ``signoff/trk_bypass.toml``, with
+the locked limits, release 1.4's modes, crossings, macros, power goal and feeds, a ``[frozen]`` table that starts from
+release 1.4's routed DEF, and goals on the cells added, moved and removed.
+
+Release 1.4 stays the release until a clean rebuild of the bypass passes the sign-off command on both configurations
+and the release run on the bypass's. The runs so far were built on run 41's release 1.4 build:
+
+- Run 43 found the ECO's first cut wrong in functional mode, since the layout's repair had chained inverters in front
+  of two wrappers' inputs, and short of parasitics on 842 nets with bare brackets in their new names.
+- Run 44 was right in function (equivalence with the patched synthesis, gate-level bench, DRC, LVS and the frozen
+  comparison passed) and failed electrical and slack on new loads of far select gates and on XORs across a context
+  RAM.
+- Run 45 (``make signoff-bypass SIGNOFF_ARGS=--record``) repaired the touched nets and passed every check but
+  electrical, where one pin was 0.5 ps over the slew limit. It wrote the bypass's rows of ``runs/signoff.csv``.
+- Run 46, with the repair on the global routes at a 25% margin, ended in SIGNOFF PASS with 31 checks, the frozen
+  comparison (928 cells added, none moved or removed) and the record among them. Every release 1.4 target holds on its
+  layout: setup +0.674 ns and hold +0.087 ns, the five clocks and the result-stream window, Gray spreads, power
+  74.31 mW, IR drop 0.25%, DRC and LVS. The read path out of the macros lost 0.580 ns and keeps 1.580 ns at
+  ss_100C_1v60.
+
+Open before release 1.5:
+
+- The observability count fails on run 46's layout: 25 buffers that the ECO's repair put between a data or address
+  net and its macro pin alone reach no flop in capture, against 1,128 cells in front of the macros in release 1.4.
+  The repair should leave the nets at the macro pins whole, so that the bypass reads what the macro reads.
+- ``make signoff`` from a clean clone with an empty HOME, and the release run on the bypass's configuration, have not
+  been made. Runs 43 to 46 were built on run 41's release 1.4 build from the working tree.
+- The cell count stays open: the bypass adds 928 cells to release 1.4's 58,962 (run 46).
+
 Release 1.4
 -----------
 
@@ -197,8 +234,13 @@ Open items
 Rebuilding
 ~~~~~~~~~~
 
-Release 1.4 rebuilds from a clean clone of 8b51a68 or any later commit that leaves ``rtl/``, ``constraints/``, ``flow/``
-and ``tools/`` as they are there (70b69f0 in run 41), at six threads, with the steps below in its own build folder.
+Release 1.4 rebuilds from a clean clone of 8b51a68 or any later commit that leaves ``rtl/``, ``constraints/``, the
+stage scripts in ``flow/`` and the tool files that the stage keys read (``tools/synth.tcl``, ``tools/tools.mk``) as they
+are there (70b69f0 in run 41), at six threads, with the steps below in its own build folder. From 019ce67 on,
+``flow/views.tcl`` also reads the database that ``VIEW_DB`` names, which makes the views stage run again on release
+1.4's database. Run on run 41's build, it wrote the same netlist, LEF, Liberty and SDCs byte for byte, and SPEF that
+differ in their date lines alone. From e2df49d on, ``make
+signoff-base`` signs off release 1.4 alone, and ``make signoff`` goes on to the SRAM test bypass.
 Release 1.3 rebuilds from 4e79147 at six threads, release 1.2 from 77218e4, release 1.1 from 5b16e9a and release 1.0
 from dd92a3b, each at eight threads, as its section says.
 

@@ -1,7 +1,7 @@
 Run 43: first sign-off of the SRAM test bypass, failed
 ======================================================
 
-The first ECO layout of the SRAM test bypass, on run 41's release 1.4 build, judged by ``signoff run
+The first ECO layout of the SRAM test bypass, built from the working tree on top of ffb9ccb on run 41's release 1.4 build, judged by ``signoff run
 signoff/trk_bypass.toml``. The ECO stage took 30 s: 520 cells from the patched synthesis, 1,242 nets routed again and
 15 antenna cells from the router, with every release 1.4 cell in place (``frozen`` passed 6 of 6). The run was
 stopped after the timing checks, since the layout was wrong in functional mode.

@@ -44,8 +44,8 @@ Fixes
   web0 observed in capture.
 - A cell is placed at the mean of the new cells that it drives.
 - The stage repairs every net that the ECO touched for slew and capacitance, with release 1.4's cells and every
-  untouched net held, once on placement estimates with margins of 30% and 10%, and once more on the extracted routes
-  with 35% and 10%.
+  untouched net held, once on placement estimates with margins of 30% and 10%, and once more on the global routes,
+  where a net round a macro is as long as it will be routed (runs 45 and 46).
 - New cells that start just below the lane fence, in its columns, join it. Without that, legalizing carried L1 bank
   0's cells round the fence, and a 28 fF dout pin got a chain of eight repair buffers and a 0.106 ns setup miss.
 
