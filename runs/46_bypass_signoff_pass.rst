@@ -71,6 +71,13 @@ Against run 39
      - 0.25%, clean, clean
      - 0.25%, clean, clean
 
+``make bypass-checks-test`` on this layout caught the rewired flop, the swapped scan inputs, the reordered chain,
+release 1.4's unknown flops and the inverted bypass select in the capture simulation, the swapped multiplexer in the
+equivalence, and the inverted select, the dropped chip select and release 1.4's read data in the wrapper bench. Its
+observability case first stopped on this layout, since it looked for the bypass select as a net of the wrapper's
+cells and the repair had put buffers of other names on it. It now ties the select pins of the wrapper's 64 bypass
+muxes, and the count then rose from 5 to 120 cells in front of that macro.
+
 The own checks of ``make bypass-checks`` ran on this layout with the run's parasitics: clocks, Gray pointers, gating
 timing, the scan flush, the reset check, gating on the workload, the scan definition (8 chains, 8,597 flops and 6
 lockup latches against the unchanged ``trk.scandef``), the capture simulation with no flop unknown and the
