@@ -33,7 +33,8 @@ Open before release 1.5:
 
 - The observability count fails on run 46's layout: 25 buffers that the ECO's repair put between a data or address
   net and its macro pin alone reach no flop in capture, against 1,128 cells in front of the macros in release 1.4.
-  The repair should leave the nets at the macro pins whole, so that the bypass reads what the macro reads.
+  The repair should leave the nets at the macro pins whole, so that the bypass reads what the macro reads. A scratch
+  trial of that passed the count with 952 cells added and left two macro pins over the slew limit (run 46's record).
 - ``make signoff`` from a clean clone with an empty HOME, and the release run on the bypass's configuration, have not
   been made. Runs 43 to 46 were built on run 41's release 1.4 build from the working tree.
 - The cell count stays open: the bypass adds 928 cells to release 1.4's 58,962 (run 46).

@@ -106,3 +106,10 @@ Not done
   release run was made on it.
 - The observability count fails (25 cells). The repair should leave the nets at the macro pins whole, so that the
   bypass reads what the macro reads.
+
+A trial of that, on a scratch copy of the stage that is not committed, read every data and address input at its
+macro pin: loads more than 150 um from the pin through a buf_4 beside it, the pin's net held from the repair and
+keeping its wires. On run 41's build it added 952 cells, the observability count passed, and a sign-off of timing and
+electrical alone passed slack but left two macro pins over the slew limit (``u_ring_l5.bank[1]`` din0[16] at 0.801 ns
+and ``u_ring_l1.bank[1]`` addr0[1] at 0.776 ns), from the near loads that stay on the held nets. At 60 um it added
+1,028 cells, over the goal.
