@@ -13,6 +13,9 @@ finished database with every release 1.4 cell locked. Its sign-off configuration
 the locked limits, release 1.4's modes, crossings, macros, power goal and feeds, a ``[frozen]`` table that starts from
 release 1.4's routed DEF, and goals on the cells added, moved and removed.
 
+.. image:: trk_bypass_cells.png
+   :alt: the bypass's new cells in red along the dout edges of the nine SRAM macros, on release 1.4's layout (run 46)
+
 Release 1.4 stays the release until a clean rebuild of the bypass passes the sign-off command on both configurations
 and the release run on the bypass's. The runs so far were built on run 41's release 1.4 build:
 
