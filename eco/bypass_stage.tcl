@@ -325,6 +325,26 @@ foreach region [$block getRegions] {
 # The write enable is read at web0's net through an inverter beside the net's driver, so that the last inverter into
 # web0 is observed in capture. web0's net keeps its wires and gains only the inverter's pin: routed again, one such
 # net came out 150 um longer and over the 0.75 ns slew limit at the macro pin.
+# A tap: a cell that reads a net at the cones' edge and drives the new loads, which move to its own new net.
+proc add_tap {key master output net loads} {
+    set block [ord::get_db_block]
+    set path [lindex [split $key :] 1]
+    set name [string map {[ _ ] {}} [lindex [split $key :] 2]]
+    set cell [odb::dbInst_create $block $master [db_name $path/bypass_tap_$name]]
+    set tap_net [odb::dbNet_create $block [db_name $path/bypass_tapped_$name]]
+    if {$cell eq "NULL" || $tap_net eq "NULL"} {
+        error "bypass: the tap of $key could not be created"
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $tap_net
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm $output] connect $tap_net
+    dict set ::changed [$tap_net getName] $tap_net
+    return $cell
+}
+
 set inverter_master [$db findMaster sky130_fd_sc_hd__inv_1]
 set kept [dict create]
 set taps_added 0
@@ -348,19 +368,7 @@ foreach key [lsort [dict keys $taps]] {
     if {$origin eq {}} {
         error "bypass: the net of $key has no driving cell"
     }
-    set path [lindex [split $key :] 1]
-    set inverter [odb::dbInst_create $block $inverter_master [db_name $path/bypass_tap_we]]
-    set tap_net [odb::dbNet_create $block [db_name $path/bypass_tapped_we]]
-    if {$inverter eq "NULL" || $tap_net eq "NULL"} {
-        error "bypass: the tap of $key could not be created"
-    }
-    foreach load $loads {
-        $load disconnect
-        $load connect $tap_net
-    }
-    [$inverter findITerm A] connect $net
-    [$inverter findITerm Y] connect $tap_net
-    dict set changed [$tap_net getName] $tap_net
+    set inverter [add_tap $key $inverter_master Y $net $loads]
     dict unset changed [$net getName]
     dict set kept [$net getName] $net
     dict set places [$inverter getName] $origin
@@ -391,19 +399,85 @@ set moved [lsort -real $moved]
 puts [format "bypass: legalizing moved the new cells by %.1f um at the median and %.1f um at most" \
     [lindex $moved [expr {[llength $moved] / 2}]] [lindex $moved end]]
 
-# ELECTRICAL REPAIR
-# Some select gates stand 1,200 um from their macro, and some dout pins allow 28 fF, so the new nets are repaired
-# for slew and capacitance against the constraints' 0.75 ns. Release 1.4's cells and every net that the ECO did not
-# touch are held, so the repair buffers and sizes new cells and the changed nets alone.
+# TIMING SETUP
+# The slow corner's libraries and the functional constraints, as the flow's repairs read them. scan_mode is held by
+# case analysis, which would hide its new nets from the estimates and the repair.
 set ::env(SIGNOFF_ROLE) slow
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-
-# scan_mode is held by case analysis, which would hide its new nets from the repair.
 unset_case_analysis [get_ports scan_mode]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_dont_use $dont_use
+
+# DATA AND ADDRESS TAPS
+# A data or address bit is read on the net at its macro pin, so that the cell that drives the pin reaches a flop in
+# capture. That net keeps its wires and is held through every repair below: a repair buffer that took the pin alone
+# would again reach no flop. Where the new loads would slow the pin, a buffer beside the pin reads it for them, so
+# the held net gains one pin and a few microns of wire. The loads are judged where legalizing put them: a load more
+# than tap_reach from the pin, or a pin whose slew on placement estimates would pass tap_slew with the loads on the
+# net. In one trial, sign-off read these pins' slew between 0.72 and 1.36 times the placement estimate; 0.5 ns is
+# the 0.75 ns limit over 1.5.
+set tap_reach 150.0
+set tap_slew 0.5
+set buffer_master [$db findMaster sky130_fd_sc_hd__buf_4]
+estimate_parasitics -placement
+proc pin_slew {iterm} {
+    set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name==[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} {
+        error "bypass: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [get_property $pin slew_max]
+}
+set pin_nets {}
+foreach key [lsort [dict keys $taps]] {
+    set port [lindex [split $key :] 2]
+    if {![regexp {^(wdata|addr|addr1)\[} $port]} continue
+    set net [dict get $nets $key]
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[lsearch -exact $new_cells [$load getInst]] >= 0} {
+            lappend loads $load
+        }
+    }
+    # A net into two macro pins is taken once, with all its loads.
+    if {![llength $loads] || [dict exists $kept [$net getName]]} continue
+    dict unset changed [$net getName]
+    dict set kept [$net getName] $net
+    lappend pin_nets [list $key $net $loads]
+}
+set pin_taps 0
+set slow_pins 0
+foreach entry $pin_nets {
+    lassign $entry key net loads
+    set pin [dict get $taps $key]
+    set origin [outside_macro $pin]
+    set far 0.0
+    foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        set far [expr {max($far, hypot($x - [lindex $origin 0], $y - [lindex $origin 1]) / $dbu)}]
+    }
+    set slew [pin_slew $pin]
+    if {$far <= $tap_reach && $slew <= $tap_slew} continue
+    if {$far <= $tap_reach} {
+        incr slow_pins
+    }
+    set buffer [add_tap $key $buffer_master X $net $loads]
+    $buffer setLocation {*}$origin
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    incr added_nets
+    incr pin_taps
+}
+puts "bypass: [llength $pin_nets] data and address bits read at the macro pin, $pin_taps through a buffer\
+    ($slow_pins of them for the pin's slew alone)"
+detailed_placement -max_displacement {400 100}
+check_placement
+
+# ELECTRICAL REPAIR
+# Some select gates stand 1,200 um from their macro, and some dout pins allow 28 fF, so the new nets are repaired
+# for slew and capacitance against the constraints' 0.75 ns. Release 1.4's cells and every net that the ECO did not
+# touch are held, so the repair buffers and sizes new cells and the changed nets alone.
 estimate_parasitics -placement
 set held_insts {}
 foreach inst $standing {
@@ -537,6 +611,18 @@ for {set round 0} {$round < 2} {incr round} {
         }
     }
 }
+
+# The held pin nets, which no repair could mend, on the global routes' estimates.
+estimate_parasitics -global_routing
+set worst {0.0 none}
+foreach entry $pin_nets {
+    set pin [dict get $taps [lindex $entry 0]]
+    set slew [pin_slew $pin]
+    if {$slew > [lindex $worst 0]} {
+        set worst [list $slew "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+    }
+}
+puts [format "bypass: worst slew at a held macro pin on global-route estimates %.3f ns (%s)" {*}$worst]
 
 # ANTENNAS
 # The router repairs antennas on the nets that it routes. Any pin that the check still lists stops the stage.
