@@ -1,12 +1,15 @@
 .PHONY: handoff handoff-lef handoff-lef-test handoff-liberty handoff-liberty-test handoff-sdc handoff-sdc-test \
-    handoff-scandef
+    handoff-scandef bypass-handoff
 
 # HAND-OFF
 # make handoff HANDOFF_RUN="run 15" packs what make signoff left in $(BUILD) and $(SIGNOFF_OUT), and checks the views.
+# make bypass-handoff does the same for the SRAM test bypass's layout, with release 1.4's scan definition, since the
+# ECO adds no flop.
 # The timing models are written again from sign-off's parasitics, one session for each corner. The hand-off SDCs are
 # the committed ones with sdc.tcl and the corner role resolved, one for each mode and corner, since both the SRAM
 # derates and the reference pin of each port budget differ between the corners.
-HANDOFF_OUT ?= $(BUILD)/handoff
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_OUT ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_RUN ?=
 HANDOFF_CHECKS = $(HANDOFF_OUT)/checks
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -22,12 +25,12 @@ LAYER_MAP = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 handoff:
 	$(if $(strip $(HANDOFF_RUN)),,$(error handoff needs HANDOFF_RUN, the run that built $(BUILD), as in HANDOFF_RUN="run 15"))
 	rm -rf $(HANDOFF_OUT) && mkdir -p $(HANDOFF_OUT)
-	cp $(BUILD)/finish/$(TOP).odb $(BUILD)/finish/$(TOP).def $(BUILD)/gds/$(TOP).gds $(HANDOFF_OUT)/
-	cp $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).v $(SCANDEF) $(HANDOFF_OUT)/
+	cp $(HANDOFF_BUILD)/finish/$(TOP).odb $(HANDOFF_BUILD)/finish/$(TOP).def $(HANDOFF_BUILD)/gds/$(TOP).gds $(HANDOFF_OUT)/
+	cp $(HANDOFF_BUILD)/views/$(TOP).lef $(HANDOFF_BUILD)/views/$(TOP).v $(SCANDEF) $(HANDOFF_OUT)/
 	mkdir -p $(HANDOFF_OUT)/views
 	sed '/set_driving_cell/d' constraints/func.sdc > $(HANDOFF_OUT)/views/func_undriven.sdc
 	$(foreach pair,slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95,\
-	    VIEW_ROLE=$(firstword $(subst :, ,$(pair))) VIEW_DIR=$(HANDOFF_OUT)/views \
+	    VIEW_ROLE=$(firstword $(subst :, ,$(pair))) VIEW_DIR=$(HANDOFF_OUT)/views VIEW_DB=$(HANDOFF_BUILD)/finish/$(TOP).odb \
 	    VIEW_SPEF=$(SIGNOFF_OUT)/parasitics/$(lastword $(subst :, ,$(pair))).spef \
 	    $(call run_layout,flow/views.tcl,$(HANDOFF_OUT)/views/$(firstword $(subst :, ,$(pair))).log);)
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/views/$(TOP)__$(corner).lib) $(HANDOFF_OUT)/
@@ -35,7 +38,7 @@ handoff:
 	    cp $(SIGNOFF_OUT)/parasitics/$(corner).spef $(HANDOFF_OUT)/$(TOP).$(corner).spef &&) true
 	mkdir -p $(HANDOFF_CHECKS)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	    SDC_MODE=$(mode) SDC_CORNER=$(corner) SDC_DB=$(BUILD)/finish/$(TOP).odb \
+	    SDC_MODE=$(mode) SDC_CORNER=$(corner) SDC_DB=$(HANDOFF_BUILD)/finish/$(TOP).odb \
 	    SDC_SPEF=$(SIGNOFF_OUT)/parasitics/$(corner).spef SDC_RUN="$(HANDOFF_RUN)" \
 	    SDC_OUT=$(HANDOFF_OUT)/$(TOP).$(mode).$(corner).sdc SDC_PINS=$(HANDOFF_CHECKS)/pins_$(mode)_$(corner).txt \
 	    $(call run_timer,scripts/handoff_sdc.tcl,$(HANDOFF_CHECKS)/sdc_$(mode)_$(corner).log) \
@@ -143,3 +146,8 @@ handoff-scandef:
 	mkdir -p $(HANDOFF_CHECKS)
 	$(call scan_def_check,$(HANDOFF_OUT)/$(TOP).scandef,$(HANDOFF_OUT)/$(TOP).v,$(HANDOFF_OUT)/$(TOP).def,$(HANDOFF_CHECKS)/scan_def.txt); \
 	    status=$$?; cat $(HANDOFF_CHECKS)/scan_def.txt; exit $$status
+
+# The SRAM test bypass's hand-off, from its own build folder and sign-off output.
+bypass-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(BYPASS) SIGNOFF_OUT=$(BYPASS_SIGNOFF_OUT) \
+	    HANDOFF_RUN="$(HANDOFF_RUN)"

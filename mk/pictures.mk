@@ -3,10 +3,11 @@
 # finished DEF.
 .PHONY: placement-picture clock-picture pictures
 PICTURES ?= $(BUILD)/pictures
+PICTURE_DEF ?= $(BUILD)/finish/$(TOP).def
 PICTURE_WIDTH ?= 1400
 
 # $(1): placement or clock, $(2): PNG
-layout_picture = klayout -zz -r scripts/layout_pictures.py -rd def_file=$(BUILD)/finish/$(TOP).def \
+layout_picture = klayout -zz -r scripts/layout_pictures.py -rd def_file=$(PICTURE_DEF) \
     -rd lef_files="$(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(foreach name,$(SRAM_NAMES),$(BUILD)/kit/$(name).lef)" \
     -rd rtl_file=rtl/$(TOP).v -rd picture=$(1) -rd png=$(2) -rd width=$(PICTURE_WIDTH) > $(basename $(2)).log 2>&1 \
     || { tail -20 $(basename $(2)).log; exit 1; }

@@ -245,8 +245,11 @@ report_path = os.path.join(args.signoff, "report.json")
 with open(report_path) as stream:
     report = json.load(stream)
 figures = report.get("figures", {})
-checked = [path for path in report.get("inputs", {}) if path.endswith("/finish/" + os.path.basename(args.def_file))
-           or path == args.def_file]
+# The ECO's report also names the DEF that its frozen comparison starts from, so the DEF given is taken by its path
+# where the report names it.
+checked = [path for path in report.get("inputs", {}) if os.path.normpath(path) == os.path.normpath(args.def_file)]
+if not checked:
+    checked = [path for path in report.get("inputs", {}) if path.endswith("/finish/" + os.path.basename(args.def_file))]
 if len(checked) != 1:
     problem(f"{report_path} names {len(checked)} finished DEFs among its inputs, not one")
 elif report["inputs"][checked[0]] != design["sha256"]:
