@@ -271,9 +271,10 @@ ECO's layout (run 43). Each row is a fault or hazard and the check that covers i
        read 7.3 ns of slew on a context RAM data pin, 559 pins over the slew limit, and a setup miss of 6.26 ns into
        L5 bank 0's clock gate enable from a nor3_1 that drives the write enable.
      - blocking
-     - Each input whose new loads start more than 100 um from its pin at the macro is taken through a buf_4 beside
-       that pin (342 taps).
-     - sign-off slack and electrical items (run 44)
+     - Run 44 took each input whose new loads started over 100 um from its macro pin through a buf_4 beside the pin
+       (342 taps). The stage now repairs every net that it touched for slew and capacitance, on placement estimates
+       and again on the global routes, with release 1.4's nets held, and reads data and address bits as in B10.
+     - sign-off slack and electrical items (runs 44, 46 and 47)
    * - B4
      - The a22o_1 mux lies on the half-cycle read path. A cell moved far from its dout pin adds wire on both sides and
        could take 1.2 ns of the 2.160 ns at ss_100C_1v60.
@@ -313,12 +314,13 @@ ECO's layout (run 43). Each row is a fault or hazard and the check that covers i
        gains a scan-mode section against the table in :doc:`plan` as a patch of its own.
      - sign-off equiv; ``make bypass-unit``
    * - B10
-     - The select gates, the clock gate enables and the write enable's inverters still reach only macro pins in
-       capture, and so do the tap buffers' stubs.
+     - The ECO's repair put buffers between a data or address net and its macro pin alone, so those buffers reach no
+       flop in capture (25 on run 46's layout).
      - minor
-     - No change. Those cells drive macro pins alone in every mode, so a fault on them shows only through the
-       macro. They are listed by class with their reason.
-     - ``make observability``
+     - Each data and address bit is read on the net at its macro pin, which every repair holds; where the loads lie
+       over 150 um away or the pin would be slow, a buffer beside the pin reads it for them. The select gates are
+       constant under scan_mode in capture and are counted in that class.
+     - ``make observability`` (macro front 0 on run 47's layout)
 
 Notes
 -----

@@ -918,7 +918,12 @@ The cones' inputs are the wrapper's input nets, which release 1.4 sized for the 
 stand 1,200 um from their macro, a nor3_1 drives one write enable, and the dout pins allow 28 fF. The stage therefore
 repairs every net that the ECO touched for slew and capacitance, with release 1.4's cells and every untouched net
 held, once on placement estimates and once on the global routes. The write enable is read at web0's net through an
-inv_1 beside its driver, so that the last inverter into web0 is observed too. The lane fence stands one row above L1
+inv_1 beside its driver, so that the last inverter into web0 is observed too. Each data and address bit is read on the
+net at its macro pin, and that net keeps its wires and is held through every repair, since a repair buffer that took
+the pin alone would reach no flop in capture (run 46 left 25 such buffers). Where a new load lies more than 150 um
+from the pin once legalized, or the pin's slew on placement estimates would pass 0.5 ns with the loads on its net, a
+buf_4 beside the pin reads the bit for them; the held net then gains one pin and a few microns of wire. Sign-off read
+these pins' slew between 0.72 and 1.36 times the placement estimate in a trial, so 0.5 ns keeps the 0.75 ns limit. The lane fence stands one row above L1
 bank 0's dout edge, so the new cells that start below it in its columns join it.
 
 The ECO itself (``eco/``) leaves release 1.4's RTL, scripts and database as they are. ``make`` applies the patch to a

@@ -22,7 +22,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 20_clock_tree_attempts,2026-12-20,dd92a3b + settings,clock trees (flow extraction after the ECO stage),0.172,0.000,0.105,0,0,,,"worst setup is the flow's Gray bound (core_clk +0.56); inverter tree with non-default rule on upper levels, mux2_8 on all clock muxes, core delay aimed at the result stream: scan_clk 3.046 ns against 3.062, core_clk 3.126 against 3.139; shorter stages, sharper slews, clusters, feed pitch and denser placement slower"
 21_release_1_1_signoff,2026-12-20,5b16e9a,sign-off (full),0.582,0.000,0.093,0,0,674718,46223,"make signoff --record from a clean clone; SIGNOFF PASS (29 checks, die-area goal met); own checks pass but scan_clk 3.278 ns over 3.0 and 64,388 layout cells over 52,000; Gray spread at most 0.145 ns"
 22_release_1_1_run,2026-12-20,3b72e09 (build of 5b16e9a),sign-off (full; --release),0.582,0.000,0.093,0,0,674718,46223,"signoff run --release on run 21's build: SIGNOFF PASS (30 checks, record within limits, release flag set); the own scan_clk (3.278 ns) and cell count (64,388) misses are not among the command's checks"
-23_floorplan_candidates,2026-12-21,6a0564f + floorplan changes; clock tree stage of d8aeee6,clock trees (placement estimates) and global route,,,,0,,,"floorplans R, A, B, C, D, F from the data flow: scan_clk 2.821 (R, release 1.1's floorplan) down to 2.573 ns (F: L1 bank 1 at the west edge, south gate, lane fence, density 0.6); 58,184 to 60,812 placed cells; no overflow; inverter scan_clk lines and balancing to the core tree's mean"
+23_floorplan_candidates,2026-12-21,6a0564f + floorplan changes; clock tree stage of d8aeee6,clock trees (placement estimates) and global route,,,,0,,,,"floorplans R, A, B, C, D, F from the data flow: scan_clk 2.821 (R, release 1.1's floorplan) down to 2.573 ns (F: L1 bank 1 at the west edge, south gate, lane fence, density 0.6); 58,184 to 60,812 placed cells; no overflow; inverter scan_clk lines and balancing to the core tree's mean"
 24_floorplan_f_routed,2026-12-21,77218e4,ECO stage (flow extraction),0.182,0.000,0.137,0,0,659759,46223,"floorplan F routed: scan_clk 2.222 to 2.612 ns (release 1.1: 2.706 to 3.046); 59,386 layout cells; worst setup is the flow's Gray bound, core_clk +0.93"
 25_release_1_2_signoff,2026-12-21,77218e4,sign-off (full),0.968,0.000,0.119,0,0,659759,46223,"make signoff --record from a clean clone; SIGNOFF PASS (29 checks, die-area goal met); own checks pass but the cell count (59,386 over 52,000); scan_clk 2.337 to 2.781 ns, skew 0.444; result-stream registers 3.155 to 3.208 ns"
 26_release_1_2_run,2026-12-21,b253e26 (build of 77218e4),sign-off (full; --release),0.968,0.000,0.119,0,0,659759,46223,"signoff run --release on run 25's build: SIGNOFF PASS (30 checks, record's 17 figures within limits, release flag set); the own cell count miss (59,386) is not among the command's checks"
@@ -46,3 +46,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 44_bypass_second_signoff,2026-12-21,ffb9ccb,sign-off (bypass),-2.289,,0.087,0,0,658065,46964,"working tree on ffb9ccb; signoff run on the traced-input bypass layout: equiv, gatesim, frozen (868 cells added, none moved), DRC and LVS pass; electrical (448 slew, 40 capacitance) and slack fail on new loads of far select gates and XORs across a context RAM; record has no bypass row"
 45_bypass_signoff_recorded,2026-12-21,e2df49d,sign-off (bypass),0.674,0.000,0.087,0,0,658260,46964,"make signoff-bypass --record on run 41's build: SIGNOFF FAIL, 29 passed, electrical one pin 0.5 ps over 0.75 ns; DRC, LVS, frozen (907 added, none moved), equiv pass; own checks pass but observability (25 repair buffers before macro pins); bypass rows of runs/signoff.csv written"
 46_bypass_signoff_pass,2026-12-21,8bb667f,sign-off (bypass),0.674,0.000,0.087,0,0,658410,46964,"signoff run on the bypass layout with global-route repair at 25%: SIGNOFF PASS, 31 checks, record 17 of 17; 928 cells added, none moved; read path 1.580 ns (2.160 in run 39); own checks pass but observability (25 cells); built on run 41's build, not a clean clone"
+47_bypass_pin_taps,2026-12-21,dcffda2,sign-off (bypass),0.679,0.000,0.088,0,0,658707,46964,"make signoff-bypass on run 41's build from the working tree: data and address bits read at their macro pins with the pin nets held, 266 buf_4 taps; SIGNOFF PASS, 31 checks, record 17 of 17; 920 cells added, none moved, 2,726 nets routed again; worst macro pin slew 0.681 ns; every own check passes, observability macro front 0 (1,128 in release 1.4); read path 1.581 ns"
