@@ -43,6 +43,8 @@ macro pins' slew at 0.72 to 1.36 times the placement estimate, which is where th
    SIGNOFF PASS trk-bypass: 31 passed; not applicable: rebuilt, levels, faults
 
 The frozen comparison counted 920 cells added, none moved, removed or resized, and 2,726 nets routed again. The
+stage's first incremental global route left 19 gcell edges 23 tracks over their adjusted capacity, all with free
+tracks, and detailed routing ended with no violations. The
 record compared run 45's rows.
 
 Every own check of ``make bypass-checks`` then passed on this layout with the run's parasitics, the observability

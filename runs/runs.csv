@@ -45,5 +45,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 43_bypass_first_signoff,2026-12-21,ffb9ccb,sign-off (bypass),-6.259,,,,,,,"working tree on ffb9ccb; signoff run on the first SRAM test bypass layout on run 41's build: equiv fails 65 registers (context bank 1's select inverted by a chained scan_mode inverter, L5 bank 4's write enable inverted), 842 nets without parasitics (bare brackets in new names), 559 slew misses; stopped after timing"
 44_bypass_second_signoff,2026-12-21,ffb9ccb,sign-off (bypass),-2.289,,0.087,0,0,658065,46964,"working tree on ffb9ccb; signoff run on the traced-input bypass layout: equiv, gatesim, frozen (868 cells added, none moved), DRC and LVS pass; electrical (448 slew, 40 capacitance) and slack fail on new loads of far select gates and XORs across a context RAM; record has no bypass row"
 45_bypass_signoff_recorded,2026-12-21,e2df49d,sign-off (bypass),0.674,0.000,0.087,0,0,658260,46964,"make signoff-bypass --record on run 41's build: SIGNOFF FAIL, 29 passed, electrical one pin 0.5 ps over 0.75 ns; DRC, LVS, frozen (907 added, none moved), equiv pass; own checks pass but observability (25 repair buffers before macro pins); bypass rows of runs/signoff.csv written"
-46_bypass_signoff_pass,2026-12-21,8bb667f,sign-off (bypass),0.674,0.000,0.087,0,0,658410,46964,"signoff run on the bypass layout with global-route repair at 25%: SIGNOFF PASS, 31 checks, record 17 of 17; 928 cells added, none moved; read path 1.580 ns (2.160 in run 39); own checks pass but observability (25 cells); built on run 41's build, not a clean clone"
-47_bypass_pin_taps,2026-12-21,dcffda2,sign-off (bypass),0.679,0.000,0.088,0,0,658707,46964,"make signoff-bypass on run 41's build from the working tree: data and address bits read at their macro pins with the pin nets held, 266 buf_4 taps; SIGNOFF PASS, 31 checks, record 17 of 17; 920 cells added, none moved, 2,726 nets routed again; worst macro pin slew 0.681 ns; every own check passes, observability macro front 0 (1,128 in release 1.4); read path 1.581 ns"
+46_bypass_signoff_pass,2026-12-21,8bb667f,sign-off (bypass),0.674,0.000,0.087,16,0,658410,46964,"signoff run on the bypass layout with global-route repair at 25%: SIGNOFF PASS, 31 checks, record 17 of 17; 928 cells added, none moved; read path 1.580 ns (2.160 in run 39); own checks pass but observability (25 cells); built on run 41's build, not a clean clone; incremental global route left 12 gcell edges 16 tracks over their adjusted capacity, all with free tracks"
+47_bypass_pin_taps,2026-12-21,dcffda2,sign-off (bypass),0.679,0.000,0.088,23,0,658707,46964,"make signoff-bypass on run 41's build from the working tree: data and address bits read at their macro pins with the pin nets held, 266 buf_4 taps; SIGNOFF PASS, 31 checks, record 17 of 17; 920 cells added, none moved, 2,726 nets routed again; worst macro pin slew 0.681 ns; every own check passes, observability macro front 0 (1,128 in release 1.4); read path 1.581 ns; incremental global route left 19 gcell edges 23 tracks over their adjusted capacity, all with free tracks, and detailed routing 0 violations"
