@@ -2,10 +2,10 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``trk`` in the SoC. The block is one flat hard macro with its own grid on
-met1, met4 and met5, and its signals stay on met1 to met4. The sign-off command passes on run 39 (release 1.4) in
-the functional, shift and capture modes, every clock meets its insertion and skew targets, and the block draws 74.26 mW
-on the workload at ss_100C_1v60. The
-layout still misses its cell count target (see the open items below).
+met1, met4 and met5, and its signals stay on met1 to met4. The sign-off command passes on run 48 (release 1.5, the SRAM
+test bypass on release 1.4's layout) in the functional, shift and capture modes, every clock meets its insertion and
+skew targets, and the block draws 74.31 mW on the workload at ss_100C_1v60. The layout still misses its cell count
+target (see the open items below). Release 1.5 has the same pins, LEF and scan definition as release 1.4.
 
 .. include:: integration_tables.rst
    :end-before: .. begin pins
@@ -63,7 +63,7 @@ Clocks
 ------
 
 - core_clk is shared with the navigation processor, whose tree is 3.5 ns. The block's tree is built so that the
-  result-stream registers see core_clk 3.0 to 3.5 ns after the pin (3.126 to 3.177 ns at ss_100C_1v60 in run 39), which
+  result-stream registers see core_clk 3.0 to 3.5 ns after the pin (3.126 to 3.187 ns at ss_100C_1v60 in run 48), which
   the own clock check holds.
 - The four functional clocks are asynchronous to each other and to the block's crossings, which are bounded by
   set_max_delay in the constraints. Do not add clock groups at the SoC level that remove those bounds.
@@ -366,15 +366,15 @@ Every figure that passes through a macro, in these notes and in the hand-off tim
 Open items
 ----------
 
-- The layout holds 58,962 standard cells against release 1.1's target of 52,000 and the requirements' about 38,000
-  (run 39). The die is fixed at the frozen outline.
-- No register is clock gated, so every flop takes every edge of its clock (``doc/plan.rst``, Power).
-- No test patterns are delivered. A pattern must mask the 352 flops that load SRAM read data, and the capture
-  simulation runs at zero delay.
-- The loop gains that the testbench uses lose lock on some L5 channels across 10 s gaps in the model itself, so tracking
-  quality across gaps is not yet shown.
-- The NavIC L1 generator's feedback and initial conditions are checked against published balance properties and an
-  independent transcription, not against first chips from the ICD.
+- The layout holds 59,898 standard cells (release 1.4's 58,962, the bypass's 920 and the router's 16 antenna diodes)
+  against release 1.1's target of 52,000 and the requirements' about 38,000 (run 48). The die is fixed at the frozen
+  outline. - No register is clock gated, so every flop takes every edge of its clock (``doc/plan.rst``, Power). - No
+  test patterns are delivered, and the capture simulation runs at zero delay. On release 1.5 no flop needs a mask; on
+  release 1.4 a pattern must mask the 352 flops that load SRAM read data. The bypass observes the logic in front of
+  the macros, not the macros' arrays. - The loop gains that the testbench uses lose lock on some L5 channels across 10
+  s gaps in the model itself, so tracking quality across gaps is not yet shown. - The NavIC L1 generator's feedback
+  and initial conditions are checked against published balance properties and an independent transcription, not
+  against first chips from the ICD.
 
 Views
 -----

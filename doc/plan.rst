@@ -395,7 +395,10 @@ logic, and the code generators and the correlator each about a seventh. Release 
 112 more being the SRAM clock gates and their selects, and its layout holds 59,177 (run 33), since the clock tree
 stage no longer repairs paths that meet their margin and scan_en's tree holds 375 buffers instead of 761 (runs 29 to
 31). Release 1.4's layout holds 58,962 (run 39): the core tree lost 155 cells once its stray registers were moved
-(run 37), and the capture pass adds 2 hold buffers, counted as a class of their own.
+(run 37), and the capture pass adds 2 hold buffers, counted as a class of their own. Release 1.5's SRAM test bypass
+adds 920 cells as an ECO on that layout (run 48): 520 from the patched synthesis, 9 write-enable inverters, 266 data
+and address taps and 125 repair buffers, as the frozen comparison counts them. The router adds 16 antenna
+diodes, so the layout holds 59,898.
 
 .. list-table:: Cells by unit and by layout step (runs 21 and 25)
    :header-rows: 1
@@ -841,7 +844,9 @@ differ by 1 to 9 ps, and shift equals capture row for row:
 
 The repair's 0.1 ns aim therefore leaves about 0.07 ns at sign-off on a Gray bit. The bypass's ECO stage repairs
 slew and capacitance only, on placement and global-route estimates, and makes no timing repair, so it reads no
-parasitics of sign-off's. Its timing is judged by sign-off alone.
+parasitics of sign-off's. Its timing is judged by sign-off alone. On release 1.5's layout (run 48, ``make
+bypass-hold-correlation``) the same endpoints lead each mode with the same figures to 0.1 ps: sign-off less the flow's
+extraction at most -8.6 ps in func and -21.5 ps in shift and capture.
 
 SRAM observability
 ~~~~~~~~~~~~~~~~~~

@@ -1,46 +1,220 @@
 Releases
 ========
 
-Release 1.5, in progress
-------------------------
+Release 1.5
+-----------
 
-Release 1.5 adds an SRAM test bypass to release 1.4's routed layout as a functional ECO. In scan mode each SRAM
-wrapper's read data is then a function of the wrapper's own inputs (:doc:`plan`, SRAM test bypass), so a capture
-loads a known value into the 352 flops that release 1.4 must mask, and the logic in front of the macros' pins reaches
-a flop. Release 1.4's RTL, scripts and database stay as they are: the RTL change is ``eco/sram_bypass.patch``, applied
-to a copy, and the ECO stage ``eco/bypass_stage.tcl`` copies the patched synthesis's new cells into release 1.4's
-finished database with every release 1.4 cell locked. Its sign-off configuration is ``signoff/trk_bypass.toml``, with
-the locked limits, release 1.4's modes, crossings, macros, power goal and feeds, a ``[frozen]`` table that starts from
-release 1.4's routed DEF, and goals on the cells added, moved and removed.
+Release 1.5 of ``trk`` is release 1.4's routed layout with an SRAM test bypass added as a functional ECO, built by
+``make signoff SIGNOFF_ARGS=--record THREADS=6`` from a clean clone of dcffda2 (run 48). In scan mode each SRAM
+wrapper's read data is a function of the wrapper's own inputs (:doc:`plan`, SRAM test bypass), so a capture loads a
+known value into the 352 flops that release 1.4 must mask, and every cell in front of the macros' pins reaches a flop.
+Release 1.4's RTL, scripts and database stay as they are, and ``make`` still builds release 1.4's database first: the
+RTL change is ``eco/sram_bypass.patch``, applied to a copy, and the ECO stage ``eco/bypass_stage.tcl`` copies the
+patched synthesis's new cells into release 1.4's finished database with every release 1.4 cell locked. Its sign-off
+configuration is ``signoff/trk_bypass.toml``, with the locked limits, release 1.4's modes, crossings, macros, power goal
+and feeds, a ``[frozen]`` table that starts from release 1.4's routed DEF, and goals on the cells added, moved and
+removed.
+
+Run 48 built release 1.4's database again, byte for byte run 41's, and passed the sign-off command on it (28 checks;
+the lock was not compared, since the clone stood outside the project's folder). It then built the bypass, whose
+database is byte for byte run 47's, and passed the command on the bypass's configuration with 29 checks, the lock not
+compared and the record written. Every own check of the bypass passed, and every release 1.4 target holds on its
+layout. The release run on the bypass's configuration, run 49, from a clone inside the project's folder on run 48's
+build, ended in SIGNOFF PASS with 31 checks, the lock and the record compared and the release flag set.
 
 .. image:: trk_bypass_cells.png
-   :alt: the bypass's new cells in red along the dout edges of the nine SRAM macros, on release 1.4's layout (run 46)
+   :alt: the bypass's new cells in red along the dout edges of the nine SRAM macros, on release 1.4's layout (run 48)
 
-Release 1.4 stays the release until a clean rebuild of the bypass passes the sign-off command on both configurations
-and the release run on the bypass's. The runs so far were built on run 41's release 1.4 build:
+What changed from 1.4, and why:
 
-- Run 43 found the ECO's first cut wrong in functional mode, since the layout's repair had chained inverters in front
-  of two wrappers' inputs, and short of parasitics on 842 nets with bare brackets in their new names.
-- Run 44 was right in function (equivalence with the patched synthesis, gate-level bench, DRC, LVS and the frozen
-  comparison passed) and failed electrical and slack on new loads of far select gates and on XORs across a context
-  RAM.
-- Run 45 (``make signoff-bypass SIGNOFF_ARGS=--record``) repaired the touched nets and passed every check but
-  electrical, where one pin was 0.5 ps over the slew limit. It wrote the bypass's rows of ``runs/signoff.csv``.
-- Run 46, with the repair on the global routes at a 25% margin, ended in SIGNOFF PASS with 31 checks, the frozen
-  comparison (928 cells added, none moved or removed) and the record among them. Every release 1.4 target holds on its
-  layout: setup +0.674 ns and hold +0.087 ns, the five clocks and the result-stream window, Gray spreads, power
-  74.31 mW, IR drop 0.25%, DRC and LVS. The read path out of the macros lost 0.580 ns and keeps 1.580 ns at
-  ss_100C_1v60.
+- The capture simulation of release 1.4 must mask 352 flops that load SRAM read data, and 1,128 cells in front of the
+  macro pins reach no flop in capture. Each wrapper now muxes its read data, under scan_mode, with an XOR of its write
+  data and its own select, write enable and address (``eco/sram_bypass.patch``): 520 cells from the patched synthesis.
+- The ECO stage finds each cone input in the routed database by tracing, since the layout's repair had chained
+  inverters in front of two wrappers' scan_mode and write enable (run 43). The write enable is read through an inv_1
+  beside web0's driver. Each data and address bit is read on the net at its macro pin, which keeps its wires and is
+  held through every repair, with a buf_4 beside the pin where the loads lie over 150 um away or the pin would be slow
+  (266 taps). Run 46's layout, whose repair was free to buffer those nets, left 25 repair buffers driving a macro pin
+  alone.
+- The touched nets are repaired for slew and capacitance on placement estimates and twice on the global routes, with
+  every release 1.4 cell and untouched net held (125 buffers), and only the changed nets are routed again. Release
+  1.4 has no spare cells, so this is an all-layer ECO: 920 cells added, none moved, removed or resized, 2,726 nets
+  routed again.
+- New own checks: ``bypass-equiv`` (the routed netlist against release 1.4's with scan_mode and scan_en low),
+  ``bypass-capture-sim`` (no flop masked, with an inverted-select case), ``observability`` (cells that reach no flop
+  in capture, by class, on both layouts), ``bypass-scan-def-check`` (the unchanged ``trk.scandef`` against the
+  bypass's netlist) and ``bypass-unit`` (the wrapper bench's scan-mode section, as a patch). ``make
+  bypass-checks-test`` shows each failing on a broken input.
+- ``make bypass-handoff``, ``bypass-reports`` and ``bypass-pictures`` pack the bypass's hand-off and write the
+  generated documents and pictures from its layout.
 
-Open before release 1.5:
+Before and after (``runs/48_release_1_5_signoff.rst`` has the full table):
 
-- The observability count fails on run 46's layout: 25 buffers that the ECO's repair put between a data or address
-  net and its macro pin alone reach no flop in capture, against 1,128 cells in front of the macros in release 1.4.
-  The repair should leave the nets at the macro pins whole, so that the bypass reads what the macro reads. A scratch
-  trial of that passed the count with 952 cells added and left two macro pins over the slew limit (run 46's record).
-- ``make signoff`` from a clean clone with an empty HOME, and the release run on the bypass's configuration, have not
-  been made. Runs 43 to 46 were built on run 41's release 1.4 build from the working tree.
-- The cell count stays open: the bypass adds 928 cells to release 1.4's 58,962 (run 46).
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (run 39)
+     - Release 1.5 (run 48)
+   * - Flops masked in capture
+     - 352
+     - none
+   * - Cells in front of the macro pins that reach no flop in capture
+     - 1,128
+     - none
+   * - Read path out of the macros, setup at ss_100C_1v60 (ns)
+     - 2.160
+     - 1.581
+   * - Setup, hold (ns)
+     - +0.674, +0.087
+     - +0.679, +0.088
+   * - Power on the workload, ss (mW)
+     - 74.26
+     - 74.31
+   * - core_clk, func, ss (ns)
+     - 2.903 to 3.268, skew 0.365
+     - 2.919 to 3.289, skew 0.370
+   * - Result-stream registers (ns)
+     - 3.126 to 3.177
+     - 3.126 to 3.187
+   * - scan_clk over four trees, shift and capture, ss (ns)
+     - 2.377 to 2.645, skew 0.268
+     - 2.392 to 2.645, skew 0.253
+   * - Standard cells in the layout, taps and fill aside
+     - 58,962
+     - 59,898 (920 added by the ECO and 16 antenna diodes by its router)
+
+Deliverables
+~~~~~~~~~~~~
+
+``make bypass-handoff HANDOFF_RUN="run 48"``, packed from run 48's build in its clean clone, checked the files as for
+1.4: the LEF matched the GDS on all 147 pins, the timing models matched flat timing within 20 ps or 5%, each of the
+nine hand-off SDCs (three modes, three corners) gave the same worst setup and hold slack, overall and by port, as the
+committed constraints, and ``trk.scandef``, unchanged from release 1.4, matched the bypass's netlist on all eight
+chains. The LEF and the scan definition are byte for byte release 1.4's, since the ECO moved no pin and added no flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256 (first 16 digits)
+   * - ``trk.gds``
+     - 149,314,800
+     - 29098c200637dc33
+   * - ``trk.lef``
+     - 81,397
+     - 488e837a17027c39
+   * - ``trk.v``
+     - 13,678,296
+     - 6be4a14bbbddea81
+   * - ``trk.def``
+     - 123,925,769
+     - 42f19275fb5059aa
+   * - ``trk.odb``
+     - 268,356,819
+     - c191a701e78199d4
+   * - ``trk.scandef``
+     - 534,751
+     - 2af15f1f408d0429
+   * - ``trk__ss_100C_1v60.lib``
+     - 341,303
+     - 11771f06350fda7b
+   * - ``trk__tt_025C_1v80.lib``
+     - 381,362
+     - 8f3380e387b4eacc
+   * - ``trk__ff_n40C_1v95.lib``
+     - 390,120
+     - 8e4990e8ddae3b46
+   * - ``trk.ss_100C_1v60.spef``
+     - 109,204,213
+     - 7a4ed063590d31e9
+   * - ``trk.tt_025C_1v80.spef``
+     - 107,787,576
+     - ba8c1afd535fea4b
+   * - ``trk.ff_n40C_1v95.spef``
+     - 106,690,126
+     - bc93cc080adde55a
+   * - ``trk.func.ss_100C_1v60.sdc``, ``trk.func.tt_025C_1v80.sdc``, ``trk.func.ff_n40C_1v95.sdc``
+     - 7,165, 7,188 and 7,250
+     - 02c7d3b33de7b306, 70a23bc50eb49345, 985021f31c215e18
+   * - ``trk.shift.ss_100C_1v60.sdc``, ``trk.shift.tt_025C_1v80.sdc``, ``trk.shift.ff_n40C_1v95.sdc``
+     - 2,290, 2,321 and 2,315
+     - a49bf8a7fa98b6a8, 154a30080ad08a00, 4f884a58fa004d61
+   * - ``trk.capture.ss_100C_1v60.sdc``, ``trk.capture.tt_025C_1v80.sdc``, ``trk.capture.ff_n40C_1v95.sdc``
+     - 2,591, 2,622 and 2,616
+     - 5086a81a46fe03eb, f4b73198f06167da, 41a298e9ab1d6109
+
+Deciding runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - 43
+     - ``signoff run signoff/trk_bypass.toml`` on the first cut, on run 41's build
+     - SIGNOFF FAIL: equivalence failed on 65 registers (chained scan_mode and write-enable inverters), 842 nets
+       without parasitics (bare brackets in new names)
+   * - 44
+     - the same on traced inputs
+     - function, DRC, LVS and the frozen comparison right; electrical (448 slew misses) and setup (-2.289 ns) fail on
+       far select gates and XORs across a context RAM
+   * - 45
+     - ``make signoff-bypass SIGNOFF_ARGS=--record`` with the touched nets repaired
+     - SIGNOFF FAIL, one pin 0.5 ps over the slew limit; wrote the bypass's rows of ``runs/signoff.csv``
+   * - 46
+     - the same with the repair on the global routes at a 25% margin
+     - SIGNOFF PASS, 31 checks; observability failed on 25 repair buffers that drive a macro pin alone
+   * - 47
+     - ``make signoff-bypass`` with the data and address bits read at their macro pins, on run 41's build
+     - SIGNOFF PASS, 31 checks; every own check passes
+   * - 48
+     - ``make signoff SIGNOFF_ARGS=--record``, clean clone of dcffda2, six threads, empty HOME
+     - release 1.4: SIGNOFF PASS, 28 checks, the lock not compared; bypass: SIGNOFF PASS, 29 checks, the lock not
+       compared, the record written; every own check passes but the cell count
+   * - 49
+     - ``signoff run signoff/trk_bypass.toml --release`` on run 48's build, from a clone in the project's folder
+     - SIGNOFF PASS, 31 checks, lock compared, record 17 of 17 compared, release flag set
+
+Open items
+~~~~~~~~~~
+
+- Cell count: release 1.4's 58,962 standard cells and the bypass's 920 against release 1.1's target of 52,000; the
+  pending row gives both.
+- No test patterns are delivered, and the capture simulation runs at zero delay. scan_mode changing while a clock is
+  high is excluded by the protocol alone (review items C4 and B6).
+- The bypass observes the logic in front of the macros, not the macros themselves: a fault in an SRAM's array or
+  decoder is seen only through a functional read, and the block has no memory self-test.
+- The held macro pin nets cannot be repaired once the bypass loads them: the worst stands at 0.681 ns against the
+  0.75 ns limit (``u_engine/u_bank0/u_macro/addr0[0]``, run 48). The stage's own global-route estimate read one pin at
+  0.806 ns that sign-off read within the limit.
+- Register clock gating (3.6 mW in the flops of 13 groups), tracking quality across 10 s gaps and the NavIC L1 code
+  stay as in release 1.4. Every figure through an SRAM macro rests on its typical view with the constraints' derates.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 1.5 rebuilds from a clean clone of dcffda2 or any later commit that leaves ``rtl/``, ``constraints/``,
+``eco/``, the stage scripts in ``flow/`` and the tool files that the stage keys read as they are there, at six
+threads, in its own build folder. ``make signoff`` builds release 1.4 and signs it off, then builds and signs off the
+bypass; ``make signoff-base`` and ``make signoff-bypass`` do one alone, and ``make bypass`` builds the bypass's
+database alone once release 1.4's is built. The ECO stage sets its own thread count, so its result does not depend on
+``THREADS``. For the lock to be compared, the clone must stand where the sign-off command finds it.
+
+.. code-block:: sh
+
+   mkdir -p /var/cache/trk && ln -s /var/cache/trk build
+   make signoff SIGNOFF_ARGS=--record THREADS=6
+   make bypass-handoff HANDOFF_RUN="run N"
+   make bypass-reports bypass-pictures REPORT_RUN="run N"
+   signoff run signoff/trk_bypass.toml --release -D build=build/flow -D bypass=build/bypass --out build/signoff/bypass-release
+
+Release 1.4 rebuilds as its section says, from the same commits, with ``make signoff-base`` in place of ``make
+signoff``; release 1.3 from 4e79147 at six threads, release 1.2 from 77218e4, release 1.1 from 5b16e9a and release 1.0
+from dd92a3b, each at eight threads.
 
 Release 1.4
 -----------

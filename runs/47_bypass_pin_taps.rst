@@ -1,11 +1,11 @@
 Run 47: sign-off of the SRAM test bypass with the data and address bits read at their macro pins
-===============================================================================================
+================================================================================================
 
 ``make signoff-bypass BYPASS=build/bypass8 BYPASS_SIGNOFF_OUT=build/signoff/trk-bypass-47 THREADS=4`` at dcffda2,
-built into its own folder on run 41's release 1.4 build, from the working tree. The ECO stage now reads each data and address bit on the net at its macro pin, holds that net through
-every repair, and puts a buf_4 beside the pin where a new load lies over 150 um away once legalized or where the pin's
-slew on placement estimates would pass 0.5 ns with the loads on its net (``doc/plan.rst``, SRAM test bypass). The
-stage took under a minute:
+built into its own folder on run 41's release 1.4 build, from the working tree. The ECO stage now reads each data and
+address bit on the net at its macro pin, holds that net through every repair, and puts a buf_4 beside the pin where a
+new load lies over 150 um away once legalized or where the pin's slew on placement estimates would pass 0.5 ns with
+the loads on its net (``doc/plan.rst``, SRAM test bypass). The stage took under a minute:
 
 .. code-block:: text
 

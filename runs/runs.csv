@@ -47,3 +47,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 45_bypass_signoff_recorded,2026-12-21,e2df49d,sign-off (bypass),0.674,0.000,0.087,0,0,658260,46964,"make signoff-bypass --record on run 41's build: SIGNOFF FAIL, 29 passed, electrical one pin 0.5 ps over 0.75 ns; DRC, LVS, frozen (907 added, none moved), equiv pass; own checks pass but observability (25 repair buffers before macro pins); bypass rows of runs/signoff.csv written"
 46_bypass_signoff_pass,2026-12-21,8bb667f,sign-off (bypass),0.674,0.000,0.087,16,0,658410,46964,"signoff run on the bypass layout with global-route repair at 25%: SIGNOFF PASS, 31 checks, record 17 of 17; 928 cells added, none moved; read path 1.580 ns (2.160 in run 39); own checks pass but observability (25 cells); built on run 41's build, not a clean clone; incremental global route left 12 gcell edges 16 tracks over their adjusted capacity, all with free tracks"
 47_bypass_pin_taps,2026-12-21,dcffda2,sign-off (bypass),0.679,0.000,0.088,23,0,658707,46964,"make signoff-bypass on run 41's build from the working tree: data and address bits read at their macro pins with the pin nets held, 266 buf_4 taps; SIGNOFF PASS, 31 checks, record 17 of 17; 920 cells added, none moved, 2,726 nets routed again; worst macro pin slew 0.681 ns; every own check passes, observability macro front 0 (1,128 in release 1.4); read path 1.581 ns; incremental global route left 19 gcell edges 23 tracks over their adjusted capacity, all with free tracks, and detailed routing 0 violations"
+48_release_1_5_signoff,2026-12-22,dcffda2,sign-off (release 1.4 and bypass),0.679,0.000,0.088,23,0,658707,46964,"make signoff --record from a clean clone, empty HOME, six threads, 123 min: release 1.4 byte for byte run 41 (SIGNOFF PASS, 28 checks; cell count 58,962 fails as listed); bypass byte for byte run 47: SIGNOFF PASS, 29 checks, 920 cells added and 16 router diodes, none moved; every own check passes; lock not compared (clone outside the project folder); overflow is tracks over adjusted capacity on 19 gcell edges, all with free tracks"
+49_release_1_5_run,2026-12-22,3a4de4f,sign-off --release (bypass),0.679,0.000,0.088,23,0,658707,46964,"signoff run trk_bypass.toml --release on run 48's build from a clone in the project folder, empty HOME, 56 min: SIGNOFF PASS, 31 checks, lock compared, record 17 of 17, release flag set; figures equal to run 48's"
