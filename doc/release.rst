@@ -202,7 +202,9 @@ Release 1.5 rebuilds from a clean clone of dcffda2 or any later commit that leav
 threads, in its own build folder. ``make signoff`` builds release 1.4 and signs it off, then builds and signs off the
 bypass; ``make signoff-base`` and ``make signoff-bypass`` do one alone, and ``make bypass`` builds the bypass's
 database alone once release 1.4's is built. The ECO stage sets its own thread count, so its result does not depend on
-``THREADS``. For the lock to be compared, the clone must stand where the sign-off command finds it.
+``THREADS`` (runs 47 and 48 built the same database at eight and six). The hand-off, report and picture targets
+below are in 8fca688 and later commits. For the lock to be compared, the clone must stand where the sign-off command
+finds it.
 
 .. code-block:: sh
 
@@ -212,9 +214,10 @@ database alone once release 1.4's is built. The ECO stage sets its own thread co
    make bypass-reports bypass-pictures REPORT_RUN="run N"
    signoff run signoff/trk_bypass.toml --release -D build=build/flow -D bypass=build/bypass --out build/signoff/bypass-release
 
-Release 1.4 rebuilds as its section says, from the same commits, with ``make signoff-base`` in place of ``make
-signoff``; release 1.3 from 4e79147 at six threads, release 1.2 from 77218e4, release 1.1 from 5b16e9a and release 1.0
-from dd92a3b, each at eight threads.
+Release 1.4 rebuilds as its section says, from 8b51a68, or from dcffda2 and later commits with ``make signoff-base``
+in place of ``make signoff`` and ``make handoff`` for its hand-off; run 48, at dcffda2, rebuilt its database byte for
+byte. Release 1.3 rebuilds from 4e79147 at six threads, release 1.2 from 77218e4, release 1.1 from 5b16e9a and release
+1.0 from dd92a3b, each at eight threads, as their sections say.
 
 Release 1.4
 -----------
