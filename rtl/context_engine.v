@@ -691,9 +691,28 @@ module context_engine #(
     genvar type_ch;
     generate
         for (type_ch = 0; type_ch < 24; type_ch = type_ch + 1) begin : g_type
-            assign ch_type_next[2 * type_ch +: 2] = (host_hit && host_row9 && host_ch == type_ch) ? ctx_wdata[52:51] : ch_type[2 * type_ch +: 2];
+            assign ch_type_next[2 * type_ch +: 2] = (type_write && type_write_ch == type_ch) ? p0_wdata[52:51] : ch_type[2 * type_ch +: 2];
         end
     endgenerate
+
+    // The types are a copy of row 9 of each context, so like the context RAM they are kept through a
+    // core reset. A type is taken in the cycle that the RAM takes the row, so a reset that cuts the
+    // write short leaves both as they were.
+    reg       type_write;
+    reg [4:0] type_write_ch;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            type_write <= 1'b0;
+        end else begin
+            type_write <= host_hit && host_row9;
+        end
+    end
+
+    always @(posedge clk) begin
+        type_write_ch <= host_ch;
+        ch_type <= ch_type_next;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -701,7 +720,6 @@ module context_engine #(
             ch_positioned <= 24'd0;
             ch_stale <= 24'd0;
             pass_mask <= 24'd0;
-            ch_type <= 48'd0;
         end else begin
             if (ch_commit && ch_commit_ch < 5'd24) begin
                 ch_valid[ch_commit_ch] <= 1'b1;
@@ -721,7 +739,6 @@ module context_engine #(
                 ch_valid[host_ch] <= 1'b0;
                 ch_positioned[host_ch] <= 1'b0;
             end
-            ch_type <= ch_type_next;
             if (l1_restart) begin
                 ch_valid <= 24'd0;
             end else if (l5_restart) begin

@@ -104,21 +104,34 @@ module host_port (
   );
 
   // HOST SIDE
-  // A request stays up through a core reset and is done once the core is back. The next request
-  // waits for the completion of the last one to fall, so that it cannot be acknowledged by it.
-  wire start = host_req & ~req_level & ~host_ack & ~done_seen;
+  // A request starts only while the core is up. A core reset drops the request in flight: req_level
+  // falls while core_up is low, so no completion is taken for it, and a request that was up before
+  // the reset starts no access until host_req has fallen. A request raised during the core reset
+  // starts once core_up rises. The next request waits for the completion of the last one to fall,
+  // so that it cannot be acknowledged by it.
+  reg req_live;                          // host_req seen high while the core was up
+  reg req_dropped;                       // host_req held through a core reset, until it falls
+
+  wire start = host_req & ~req_level & ~host_ack & ~done_seen & core_up & ~req_dropped;
   wire finish = req_level & done_seen & core_up;
 
   always @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       req_level <= 1'b0;
+      req_live <= 1'b0;
+      req_dropped <= 1'b0;
       host_ack <= 1'b0;
       host_rdata <= 32'd0;
     end else begin
-      if (start)
+      if (!core_up)
+        req_level <= 1'b0;
+      else if (start)
         req_level <= 1'b1;
       else if (finish)
         req_level <= 1'b0;
+
+      req_live <= host_req & (req_live | core_up);
+      req_dropped <= host_req & (req_dropped | (req_live & ~core_up));
 
       if (finish)
         host_ack <= 1'b1;
