@@ -539,7 +539,7 @@ while {[llength $pending]} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {__(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+        if {[regexp {__(?:clk)?(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
             lappend old_cells $inst
             set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
             lappend pending [list [$output getNet] [expr {$parity ^ ($kind eq "inv")}]]
