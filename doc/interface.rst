@@ -106,7 +106,8 @@ The host port is a four-phase request/acknowledge port on host_clk.
 An access takes about four host cycles plus four core cycles, and an access to a context row can wait up to one channel
 switch (20 core cycles) more. host_ack is never raised while the host or the core domain is in reset, and an access that
 is pending when either reset is asserted is dropped without an acknowledge. The host must lower host_req before it
-retries after a reset.
+retries after a reset, because a request held through a core reset starts nothing. A request raised while the core is
+in reset is performed once the core is out of reset.
 
 Registers
 ---------
@@ -178,13 +179,13 @@ Registers
    * - 0x00B
      - LOOP_L1
      - RW
-     - see :doc:`engine`
-     - loop gains of channels 0 to 15
+     - 0
+     - loop gains of channels 0 to 15 (see :doc:`engine`)
    * - 0x00C
      - LOOP_L5
      - RW
-     - see :doc:`engine`
-     - loop gains of channels 16 to 23
+     - 0
+     - loop gains of channels 16 to 23 (see :doc:`engine`)
    * - 0x00D
      - ERRORS
      - RW1C
@@ -196,7 +197,8 @@ Registers
      - undefined
      - context row r (0 to 239); h = 1 is bits 63:32, h = 0 bits 31:0
 
-Other addresses read 0 and ignore writes.
+Other addresses read 0 and ignore writes. LOOP_L1 and LOOP_L5 must be written only while STATUS bit 9 is clear, because
+an update running at the write can use some fields of each value.
 
 .. list-table:: Capture states
    :header-rows: 1
@@ -219,7 +221,8 @@ Context rows
 
 A context row is 64 bits. The host writes a row high word first and low word second: the high word waits in a holding
 register and the low word writes the whole row in one cycle. It reads a row low word first, which reads the whole row and
-keeps the high word for the read that follows. Any other order is allowed but combines halves of different accesses.
+keeps the high word for the read that follows. Reads and writes have separate holding registers. Any other order is
+allowed but combines halves of different accesses.
 
 Channel c owns rows 10c to 10c + 9.
 
@@ -276,7 +279,7 @@ Channel c owns rows 10c to 10c + 9.
      - host, loop update
    * - 5 to 7
      - 191:0
-     - generator start state (table below)
+     - generator start state (see Generator start state)
      - host
    * - 8
      - 63:0
@@ -302,6 +305,53 @@ Channel c owns rows 10c to 10c + 9.
 Unlisted bits are reserved: the host writes them as 0 and the engine keeps them. Channels 0 to 15 must carry an L1 signal
 and channels 16 to 23 an L5 signal.
 
+Rows 5 to 7 hold the generator start state as one 192-bit value, row 5 in bits 63:0. Its fields depend on the signal.
+
+.. list-table:: Generator start state
+   :header-rows: 1
+
+   * - Signal
+     - Row
+     - Bits
+     - Field
+   * - GPS L1 C/A
+     - 5
+     - 9:0
+     - G2 register state, G2's next ten output chips with the first in bit 9 (PRN 1: 0337 octal, the complement of the
+       first ten C/A chips that IS-GPS-200 lists as 1440). G1 starts at all ones.
+   * - NavIC L1 pilot
+     - 5
+     - 54:0
+     - primary code register R0, first chip in bit 54
+   * - NavIC L1 pilot
+     - 6
+     - 54:0
+     - primary code register R1, first chip in bit 54
+   * - NavIC L1 pilot
+     - 7
+     - 4:0
+     - primary code register C, first chip in bit 4
+   * - NavIC L1 pilot
+     - 7
+     - 14:5
+     - overlay code, first register, first chip in bit 14
+   * - NavIC L1 pilot
+     - 7
+     - 24:15
+     - overlay code, second register, first chip in bit 24
+   * - GPS L5 pilot
+     - 5
+     - 12:0
+     - XB register state, first chip in bit 0. XA starts at all ones.
+   * - Galileo E5a pilot
+     - 5
+     - 13:0
+     - X2 start value as the ICD gives it, first chip in bit 13. X1 starts at all ones.
+   * - Galileo E5a pilot
+     - 6 and 7
+     - 163:64 of the start state
+     - CS100 secondary code, chip s in bit 64 + s, which is the ICD's hexadecimal value reversed
+
 Result record
 -------------
 
@@ -315,7 +365,8 @@ high, and res_valid, res_data and res_last hold until then.
    * - Word
      - Content
    * - 0
-     - bits 4:0 channel, 6:5 signal, 7 visited, 8 stale, 9 unpositioned, 10 lane capture failed, 31:16 rotation count
+     - bits 4:0 channel, 6:5 signal, 7 visited, 8 stale or invalid, 9 unpositioned, 10 lane capture failed, 31:16
+       rotation count
    * - 1
      - snapshot start epoch E
    * - 2
@@ -331,7 +382,8 @@ high, and res_valid, res_data and res_last hold until then.
    * - 8 + 2t, 9 + 2t
      - tap t I and Q over the snapshot, sign-extended
 
-A channel that is not visited (stale, unpositioned, or its lane's capture failed) still gets its record, with sums of 0.
+A channel that is not visited (stale, unpositioned, or its lane's capture failed) still gets its record, with every word
+after word 1 zero.
 
 Resets of one domain
 --------------------
@@ -343,8 +395,10 @@ Resets of one domain
      - Effect
    * - l1_rst_n
      - The L1 front end stops and restarts on the first epoch marker after release. The L1 FIFO is blocked on both sides
-       and emptied. A waiting or open L1 capture fails, and the L5 lane pairs no epoch until L1 runs again. All 24 valid
-       bits are cleared, because the time base lost epochs. The other domains run on.
+       and emptied. A waiting or open L1 capture fails, and so does a waiting L5 capture, because the L5 lane pairs no
+       epoch until L1 runs again. An open L5 capture goes on. An arm while L1 is down fails both lanes. A capture of the
+       first epoch after the restart can fail on L5 as missed, since L5 pairs again only from its first epoch flag after
+       the first L1 one. All 24 valid bits are cleared, because the time base lost epochs. The other domains run on.
    * - l5_rst_n
      - The same for the L5 lane. A waiting or open L5 capture fails, and the valid bits of channels 16 to 23 are cleared.
        L1 capture and the L1 channels continue: the rotation starts once the L1 capture is done, and reports the L5
@@ -352,10 +406,13 @@ Resets of one domain
    * - core_rst_n
      - Clears the core: epoch count, captures, valid and positioned bits, registers, rotation and result stream
        (res_valid low). Both lane FIFOs are blocked and emptied, and the lanes drop words until the core runs again. The
-       host port acknowledges nothing until the core is out of reset. Context RAM contents are kept but no context is
-       valid.
+       host port acknowledges nothing until the core is out of reset, and a pending access is dropped. Context RAM
+       contents and the channels' signal types are kept but no context is valid. A reset during a rotation can leave
+       rows 0 to 4 of the channel being written back partly updated, so rewrite a context, not only commit it, after
+       such a reset.
    * - host_rst_n
-     - Clears the host side of the port. A pending access is dropped. The core keeps every register and goes on.
+     - Clears the host side of the port. A pending access gets no acknowledge, but one that has reached the core is
+       performed. The core keeps every register and goes on.
 
 A reset must last at least 250 ns (four l1_clk cycles). After the release the block is ready in the cycle after the
 release reaches its synchronizer's output (two cycles of that domain's clock).
@@ -381,6 +438,11 @@ When requests meet
      - No effect on them: both use the mask latched when the pass started. The new mask applies from the next capture.
    * - Capture armed while a capture is waiting or open
      - Refused: ERRORS bit 2 is set and nothing else changes.
+   * - Capture armed after the capture is complete but before its rotation starts (the pass still running)
+     - Accepted, and the pending rotation is dropped. Only a capture that failed on both lanes completes that early.
+   * - EPOCH written while a capture waits or is open
+     - Every epoch flag that reaches the core after the write counts from the new value, on both lanes, so a window can
+       open at the new numbering or fail as missed.
    * - Capture armed during a rotation
      - Refused: ERRORS bit 2 is set. The rotation still extrapolates to the snapshot in the rings, so the next capture
        can only be armed once STATUS bit 9 is clear. A lane whose window would open while a rotation runs fails as

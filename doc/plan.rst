@@ -126,7 +126,7 @@ The IF input is 2-bit sign and magnitude (bit 1 set for a negative sample, bit 0
 is one of +1, +3, -1, -3. The IF is a quarter of the sampling rate (4.092 MHz on L1, 10.23 MHz on L5), so mixing to
 baseband is a rotation by a quarter turn per sample. Over a group of four IF samples v0 to v3 the front end forms
 I = v0 - v2 and Q = v3 - v1 (even values from -6 to 6). Half of each sum, s, is requantized to 2 bits with the sign of s
-and a magnitude of 3 for \|s\| of 2 or more. The result is 4.092 MSps complex on L1 and 10.23 MSps on L5.
+(s = 0 counts as positive) and a magnitude of 3 for \|s\| of 2 or more. The result is 4.092 MSps complex on L1 and 10.23 MSps on L5.
 
 The epoch pin is high in the cycle whose IF sample opens a 1 ms epoch (16,368 IF samples on L1, 40,920 on L5). After
 its reset the front end ignores the lane until the first epoch marker, and starts both its group phase and its packing
@@ -145,14 +145,18 @@ Epochs and capture
 The L1 epoch count is the block's time base. It counts the epoch flags of the words that the core reads from the L1
 FIFO, and the host can set it. An L5 epoch takes the index of the L1 epoch that reached the core within half an epoch of
 it (40,920 core cycles), so both lanes count the same milliseconds as long as their markers stay within half an epoch of
-each other.
+each other. Epoch E is the L1 epoch whose flag makes the count E, so the first marker after a core reset starts epoch 1.
+The count wraps after 2^32 epochs (about 49.7 days), and epochs compare as plain integers, so a stamp from before the
+wrap is stale after it and a capture armed across it fails as missed.
 
 The host arms a capture with the start epoch E, the length in quarter milliseconds q (1 to 8) and the inter-band offset O
 (0 to 4,095 L5 samples). The snapshot is N1 = 1,023 q samples on L1 and N5 = ceil(2,557.5 q) on L5. The L1 window opens
 at the first sample of epoch E, and the L5 window at the first sample of its epoch E plus O samples. The word holding
 the first sample is ring word 0, and the sample's position in it is the lane's first index. A lane's capture fails when
 its lane goes down while waiting or open, when a word is lost while it is open, or when its start has passed or a rotation
-is still running when the window would open. The capture is complete when each lane has finished or failed.
+is still running when the window would open. The L5 capture also fails when L1 goes down while it waits, or is down at
+the arm. The L1 capture fails as missed at the arm when EPOCH has already reached E, and otherwise a lane fails as
+missed at its first epoch flag past E. The capture is complete when each lane has finished or failed.
 
 .. list-table:: Snapshot sizes
    :header-rows: 1
@@ -206,7 +210,8 @@ P = TAPS / 2 is the prompt, so a cycle needs 16 + TAPS - 1 positions and no per-
 code phase x = c_f + frac + (16g + j - P) rate. Its chip is the window bit at floor(x) minus the window base, and for the
 NavIC pilot it is inverted in the second half of the chip (BOC(1,1)). Taps above P are early and those below are late.
 
-The code generator keeps a 48-chip window and advances it by up to 20 chips a cycle. It restarts from the channel's start
+The code generator keeps a 48-chip window and advances it by up to 20 chips a cycle. A code rate above 1.25 chips a
+sample is beyond the generator and gives undefined sums, and the loop update does not limit the rate to it. It restarts from the channel's start
 state at each code epoch, and steps the secondary code (NH20 on L5, the 100-chip CS100 on E5a) or the NavIC overlay
 generator by one chip there. Each output chip is the primary chip exclusive-or the secondary chip of its period.
 
@@ -249,8 +254,8 @@ The wiped-off sample is Iw = I cos + Q sin and Qw = Q cos - I sin, at most 9 in 
 Correlator
 ----------
 
-TAPS, the number of taps, is the block's sizing parameter: 6 to 12 are accepted and the rotation time does not depend on
-it. It is set so that the placed cell count comes nearest 38,000. The whole-block synthesis gave 48,242 cells at TAPS 6,
+TAPS, the number of taps, is the block's sizing parameter. The values 6 to 12 are accepted, and the rotation time
+depends on TAPS only through the last record (see Rotation budget). It is set so that the placed cell count comes nearest 38,000. The whole-block synthesis gave 48,242 cells at TAPS 6,
 50,317 at 8 and 53,879 at 12 (about 900 cells a tap), so even the smallest count lies above 38,000 and TAPS is 6. The
 excess over the plan sits in the context engine and the generators, not in the correlator (see Size).
 With TAPS 6 the prompt is tap 3, early taps are 4 and 5 and late taps 0 to 2.
@@ -345,8 +350,8 @@ is timed from its first cycle to the cycle in which the last result word is acce
      - 2,884
      - 3,000
 
-The 0.25 ms case leaves 116 cycles, under five per channel, so every cycle of the switch counts. The rotation time does
-not depend on TAPS.
+The 0.25 ms case leaves 116 cycles, under five per channel, so every cycle of the switch counts. The rotation time
+depends on TAPS only through the last record's 2 TAPS words, which take 12 cycles more at TAPS 12 than at TAPS 6.
 
 Pipeline
 --------

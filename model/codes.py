@@ -119,8 +119,9 @@ def pack_start(sig_type, **f):
     return (f["x2"] & 0x3FFF) | (f["cs100"] << 64)
 
 
-# The ICD values are written as given: C/A, NavIC and E5a list the first chip in the most
-# significant bit, the L5 XB state lists it in the least significant bit.
+# The register values are written as the ICDs give them. The C/A G2 state, the NavIC registers and
+# the E5a X2 start list the first chip in the most significant bit, and the L5 XB state in the least
+# significant bit. CS100 is not a register value and is held with chip s in bit s.
 def start_registers(sig_type, cfg_start):
     f = start_fields(sig_type, cfg_start)
     if sig_type == CA:
