@@ -687,6 +687,8 @@ module context_engine #(
     // variable base was read correctly by every tool, but one netlist writer prints it as a select
     // with a negative base that a simulator then misreads.
     wire [47:0] ch_type_next;
+    reg         type_write;
+    reg  [4:0]  type_write_ch;
 
     genvar type_ch;
     generate
@@ -698,9 +700,6 @@ module context_engine #(
     // The types are a copy of row 9 of each context, so like the context RAM they are kept through a
     // core reset. A type is taken in the cycle that the RAM takes the row, so a reset that cuts the
     // write short leaves both as they were.
-    reg       type_write;
-    reg [4:0] type_write_ch;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             type_write <= 1'b0;
