@@ -514,21 +514,7 @@ for {set round 0} {$round < 6} {incr round} {
 # SCAN ENABLE TREE
 # Repair at placement grows scan_en's buffers as chains along long wires: 761 buffers and inverters with 8 to 15 loads
 # each (run 30). The tree is rebuilt from the scan enable pins up, as clusters by location of at most max_fanout
-# pins or buffers with one buffer at the middle of each, which needs about 380.
-proc split_by_location {items limit} {
-    if {[llength $items] <= $limit} {
-        return [list $items]
-    }
-    set xs [lmap item $items { lindex $item 1 }]
-    set ys [lmap item $items { lindex $item 2 }]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
-    set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
-    set cut [expr {[llength $sorted] * ($groups / 2) / $groups}]
-    return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-        [split_by_location [lrange $sorted $cut end] $limit]]
-}
-
+# pins or buffers with one buffer at the middle of each (split_by_location), which needs about 380.
 set enable_net [[$block findBTerm scan_en] getNet]
 set enable_pins {}
 set old_cells {}

@@ -20,6 +20,76 @@ set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup
 
+# TIE TREES
+# The fanout limit also grows buffer trees behind tie cells, and the timer never checks their slews because it holds
+# the nets at their values. After routing, such a tree behind the multiplier's constant pipeline bits slewed at
+# 0.83 ns against the flow's bound of 0.64 ns. Every tree is replaced by tie cells, each beside at most 16 of its loads.
+set block [ord::get_db_block]
+set ties [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] { list $inst [[$inst getMaster] getName] }] $tie_cell]
+set tree_cells 0
+set tie_count 0
+foreach tie [lmap item $ties { lindex $item 0 }] {
+    set pending [lmap iterm [$tie getITerms] {
+        expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [list [$iterm getNet] [$iterm getMTerm]] : [continue]}
+    }]
+    set pending [lmap item $pending { list [lindex $item 0] [expr {[[lindex $item 1] getName] eq "HI"}] }]
+    set loads {}
+    set cells {}
+    set nets {}
+    set ported 0
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net value
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        lappend nets $net
+        if {[llength [$net getBTerms]]} {
+            set ported 1
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__(?:clk)?(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+                lappend cells $inst
+                set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+                lappend pending [list [$output getNet] [expr {$value ^ ($kind eq "inv")}]]
+            } else {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $iterm $x $y $value]
+            }
+        }
+    }
+    if {![llength $cells] || $ported} continue
+
+    foreach load $loads {
+        [lindex $load 0] disconnect
+    }
+    foreach inst [concat $cells [list $tie]] {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+        odb::dbNet_destroy $net
+    }
+    incr tree_cells [llength $cells]
+    foreach value {0 1} {
+        set group_loads [lsearch -all -inline -exact -index 3 $loads $value]
+        if {![llength $group_loads]} continue
+        foreach group [split_by_location $group_loads 16] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $tie_cell] tie_split_$tie_count]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set net [odb::dbNet_create $block tie_split_${tie_count}_out]
+            [$inst findITerm [expr {$value ? "HI" : "LO"}]] connect $net
+            foreach item $group {
+                [lindex $item 0] connect $net
+            }
+            incr tie_count
+        }
+    }
+}
+puts "place: $tree_cells buffers and inverters behind tie cells replaced by $tie_count tie cells"
+
 # DETAILED PLACEMENT
 # conb_1 beside some cells breaks the npc.2 rule, so it keeps a site free on either side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -404,6 +404,21 @@ proc sink_latencies {scene clock domain {step 1}} {
     return $times
 }
 
+# Items as {object x y}, cut across their wider spread into halves until no group holds more than limit.
+proc split_by_location {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+    set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+    set cut [expr {[llength $sorted] * ($groups / 2) / $groups}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+        [split_by_location [lrange $sorted $cut end] $limit]]
+}
+
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
