@@ -49,9 +49,23 @@ python3 scripts/sim_files.py --out $(UNIT_OUT)/$(1)/run.f --bench tb/unit/sram_w
 ! timeout $(UNIT_SECONDS) $(call run_simulation,$(UNIT_OUT)/$(1)/run.f,sram_wrapper_tb,$(UNIT_OUT)/$(1)/run.log)
 endef
 
+# BROKEN CORE RESET HANDLING
+# The bench exits 0 on some failures, so a copy is caught only by a failed verdict and its own message.
+# $(1): case folder, $(2): sed script, $(3): module that it edits, $(4): bench, $(5): options of the bench
+define unit_reset_fault
+rm -rf $(UNIT_OUT)/$(1) && mkdir -p $(UNIT_OUT)/$(1)
+cp -r rtl $(UNIT_OUT)/$(1)/rtl
+sed -f $(2) rtl/$(3).v > $(UNIT_OUT)/$(1)/rtl/$(3).v
+! cmp -s rtl/$(3).v $(UNIT_OUT)/$(1)/rtl/$(3).v
+python3 scripts/sim_files.py --out $(UNIT_OUT)/$(1)/run.f --bench tb/unit/$(4).sv --rtl-dir $(UNIT_OUT)/$(1)/rtl $(5)
+timeout $(UNIT_SECONDS) $(call run_simulation,$(UNIT_OUT)/$(1)/run.f,$(4),$(UNIT_OUT)/$(1)/run.log); \
+    ! { $(call unit_passed,$(UNIT_OUT)/$(1)/run.log); }
+endef
+
 # A gate enable taken a cycle late on every SRAM port, a ring port 1 clock driven from port 0's gate and a context
 # RAM port 1 gate that is always enabled must each fail the wrapper bench with its own message, and ring gates held
-# shut must fail the ring bank bench.
+# shut must fail the ring bank bench. A host request kept through a core reset must fail the host port bench, and
+# channel types cleared by the core reset or taken a cycle before the RAM takes row 9 the engine bench.
 unit-test:
 	$(call unit_broken,late,tests/cases/sram_enable_late.sed,sram_512x32 sram_256x32)
 	grep -m 5 'in the first cycle after 500 idle cycles' $(UNIT_OUT)/late/run.log
@@ -71,5 +85,14 @@ unit-test:
 	timeout $(UNIT_SECONDS) $(call run_simulation,$(UNIT_OUT)/ring_shut/run.f,ring_bank_tb,$(UNIT_OUT)/ring_shut/run.log); \
 	    ! { $(call unit_passed,$(UNIT_OUT)/ring_shut/run.log); }
 	grep -m 1 'L1 read of word [0-9]* returned' $(UNIT_OUT)/ring_shut/run.log
+	$(call unit_reset_fault,request_kept,tests/cases/host_port_request_kept.sed,host_port,host_port_tb)
+	grep -m 1 'into a read of 000, next access raised in the reset: read of 003 returned 54524b31, expected 00000008' \
+	    $(UNIT_OUT)/request_kept/run.log
+	grep -m 1 'into a write of 002, .*: CAP_EPOCH reads [0-9a-f]*, expected 00000000' $(UNIT_OUT)/request_kept/run.log
+	$(call unit_reset_fault,type_cleared,tests/cases/engine_type_cleared.sed,context_engine,engine_tb,$(UNIT_OPTIONS_engine_tb))
+	grep -m 1 'after the core reset: record of ch 3 word 0 00000303 expected 00000323' $(UNIT_OUT)/type_cleared/run.log
+	$(call unit_reset_fault,type_at_grant,tests/cases/engine_type_at_grant.sed,context_engine,engine_tb,$(UNIT_OPTIONS_engine_tb))
+	grep -m 1 'core reset at grant +[0-9.]* ns: ch_type of ch 20 is 3 but row 9 holds 2' $(UNIT_OUT)/type_at_grant/run.log
 	@echo "unit-test: the late enables, the clocked ring port 1, the forced-on context port 1 gate and the shut ring" \
-	    "gates were caught"
+	    "gates were caught, and so were the request kept through a core reset, the channel types cleared by it and" \
+	    "a type taken before its row"

@@ -14,10 +14,12 @@ module engine_tb;
     localparam SNAPS = 3;
     localparam VISITS_MAX = 72;
 
+    localparam real PERIOD = 12.2;
+
     reg clk = 1'b0;
     reg rst_n = 1'b0;
 
-    always #6.1 clk = ~clk;
+    always #(PERIOD / 2) clk = ~clk;
 
     // STIMULUS REGISTERS
     reg         pass_start = 1'b0;
@@ -438,6 +440,44 @@ module engine_tb;
         end
     end
 
+    // RECORDS OF CHANNELS NOT VISITED
+    // Only the enabled channels' types, stamps and commits are set up, so these records are checked
+    // against the bench's own expectation and not the model's.
+    reg [1:0]  row9_type [0:23];
+    reg        type_run = 1'b0;
+    string     type_label;
+    reg [15:0] type_rotation;
+    integer    type_records = 0;
+    integer    type_last_ch = -1;
+
+    task automatic check_type_record;
+        reg [31:0] word;
+        reg [31:0] want;
+        reg [31:0] enabled;
+        integer    ch;
+        begin
+            word = rec_header[31:0];
+            ch = word[4:0];
+            enabled = {8'd0, pass_mask};
+            if (!enabled[ch] || ch <= type_last_ch) begin
+                fail($sformatf("%s: record of ch %0d out of order or not enabled", type_label, ch));
+            end else begin
+                want = {type_rotation, 5'd0, 1'b0, 1'b1, 1'b1, 1'b0, row9_type[ch], word[4:0]};
+                if (word !== want) begin
+                    fail($sformatf("%s: record of ch %0d word 0 %h expected %h (signal %0d, row 9 holds %0d)", type_label, ch, word, want, word[6:5], want[6:5]));
+                end
+            end
+            if (rec_header[63:32] !== snap_epoch) begin
+                fail($sformatf("%s: record of ch %0d word 1 %h", type_label, ch, rec_header[63:32]));
+            end
+            if (rec_header[255:64] !== 192'd0) begin
+                fail($sformatf("%s: record of ch %0d not visited but carries phases or sums", type_label, ch));
+            end
+            type_last_ch = ch;
+            type_records = type_records + 1;
+        end
+    endtask
+
     // RESULT STREAM STAND-IN
     integer rec_index = 0;
     integer rec_count_snap = 0;
@@ -447,7 +487,11 @@ module engine_tb;
     always @(posedge clk) begin
         if (rec_start) begin
             if (rec_busy) fail("record started while busy");
-            check_record();
+            if (type_run) begin
+                check_type_record();
+            end else begin
+                check_record();
+            end
             rec_busy <= 1'b1;
             stall_seed = (stall_seed * 1103515245 + 12345) & 32'h7fffffff;
             busy_left <= 24 + ((stall_seed % 5 == 0) ? stall_seed % 40 : 0);
@@ -518,10 +562,152 @@ module engine_tb;
         end
     endtask
 
+    task automatic write_type(input integer ch, input [1:0] signal);
+        begin
+            host_write(8'(ch * 10 + 9), {11'd0, signal, 51'd0});
+            row9_type[ch] = signal;
+        end
+    endtask
+
+    // Pass and rotation over channels that are all stale or uncommitted, so no channel is visited.
+    task automatic type_snapshot(input string label, input [23:0] mask, input [23:0] stale, input [31:0] epoch, input [15:0] rotation);
+        integer wait_cycles;
+        begin
+            type_label = label;
+            type_rotation = rotation;
+            type_records = 0;
+            type_last_ch = -1;
+            snap_epoch = epoch;
+            snap_offset = 12'd0;
+            cap_state_l1 = 3'd3;
+            cap_state_l5 = 3'd3;
+            ch_enable = mask;
+
+            @(negedge clk);
+            pass_start = 1'b1;
+            @(negedge clk);
+            pass_start = 1'b0;
+            wait_cycles = 0;
+            while (pass_busy && wait_cycles < 20000) begin
+                @(negedge clk);
+                wait_cycles = wait_cycles + 1;
+            end
+            if (pass_busy) fail($sformatf("%s: pass did not end", label));
+            if (ch_stale !== stale) fail($sformatf("%s: ch_stale %h expected %h", label, ch_stale, stale));
+
+            type_run = 1'b1;
+            cap_complete = 1'b1;
+            wait_cycles = 0;
+            while (!rot_busy && wait_cycles < 100) begin
+                @(negedge clk);
+                wait_cycles = wait_cycles + 1;
+            end
+            if (!rot_busy) fail($sformatf("%s: rotation did not start", label));
+            wait_cycles = 0;
+            while (rot_busy && wait_cycles < 20000) begin
+                @(negedge clk);
+                wait_cycles = wait_cycles + 1;
+            end
+            if (rot_busy) fail($sformatf("%s: rotation did not end", label));
+            cap_complete = 1'b0;
+            repeat (4) @(negedge clk);
+            type_run = 1'b0;
+            if (type_records != $countones(mask)) begin
+                fail($sformatf("%s: %0d records for %0d enabled channels", label, type_records, $countones(mask)));
+            end
+            $display("signal types %s: %0d records", label, type_records);
+        end
+    endtask
+
+    // ROW 9 WRITE CUT BY A CORE RESET
+    // The grant edge registers the write for the RAM, which takes the row at the next edge. A reset
+    // asserted at any point must leave ch_type of every channel equal to the type in its row 9.
+    realtime ack_time = 0.0;
+    integer  cut_kept = 0;
+    integer  cut_taken = 0;
+    realtime cut_last_kept = 0.0;
+    realtime cut_first_taken = 0.0;
+
+    always @(posedge ctx_ack) begin
+        ack_time = $realtime;
+    end
+
+    function automatic [1:0] ram_type(input integer ch);
+        reg [63:0] row;
+        begin
+            row = {`ENGINE_RAM1[ch * 10 + 9], `ENGINE_RAM0[ch * 10 + 9]};
+            ram_type = row[52:51];
+        end
+    endfunction
+
+    task automatic cut_type_write(input integer ch, input realtime offset);
+        reg [1:0] old_type;
+        reg [1:0] new_type;
+        reg [1:0] held;
+        realtime  grant_time;
+        string    label;
+        begin
+            old_type = ram_type(ch);
+            new_type = (old_type == 2'd3) ? 2'd2 : 2'd3;
+            label = $sformatf("row 9 write of ch %0d, core reset at grant %+.3f ns", ch, offset);
+
+            // request at the next falling edge, granted at the rising edge after it
+            @(negedge clk);
+            grant_time = $realtime + 1.5 * PERIOD;
+            fork
+                begin
+                    #(1.5 * PERIOD + offset);
+                    rst_n = 1'b0;
+                    ctx_req = 1'b0;
+                end
+                begin
+                    @(negedge clk);
+                    if (rst_n) begin
+                        ctx_req = 1'b1;
+                        ctx_we = 1'b1;
+                        ctx_row = 8'(ch * 10 + 9);
+                        ctx_wdata = {11'd0, new_type, 51'd0};
+                    end
+                end
+            join
+            repeat (4) @(negedge clk);
+            rst_n = 1'b1;
+            repeat (3) @(negedge clk);
+
+            if (offset > 0.0 && (ack_time < grant_time - 0.01 || ack_time > grant_time + 0.01)) begin
+                fail($sformatf("%s: write acknowledged at %.3f ns, not at the grant edge %.3f ns", label, ack_time, grant_time));
+            end
+            held = ram_type(ch);
+            if (held === old_type) begin
+                cut_kept = cut_kept + 1;
+                cut_last_kept = offset;
+            end else if (held === new_type) begin
+                if (cut_taken == 0) cut_first_taken = offset;
+                cut_taken = cut_taken + 1;
+            end else begin
+                fail($sformatf("%s: row 9 holds type %0d, neither %0d nor %0d", label, held, old_type, new_type));
+            end
+            if (cut_taken > 0 && held === old_type) begin
+                fail($sformatf("%s: row 9 kept the old type, though an earlier reset let the write through", label));
+            end
+            for (int other = 0; other < 24; other = other + 1) begin
+                if (ch_type[2 * other +: 2] !== ram_type(other)) begin
+                    fail($sformatf("%s: ch_type of ch %0d is %0d but row 9 holds %0d", label, other, ch_type[2 * other +: 2], ram_type(other)));
+                end
+            end
+
+            row9_type[ch] = held;
+            type_snapshot(label, 24'd1 << ch, 24'd0, 32'd8, 16'd0);
+        end
+    endtask
+
     // SEQUENCE
     integer start_cycle;
     integer pass_cycles;
     reg [63:0] readback;
+
+    localparam [23:0] TYPE_MASK = 24'h540228;       // ch 3, 5, 9, 18, 20 and 22
+    localparam [23:0] TYPE_COMMITTED = 24'h440008;  // ch 3, 18 and 22
 
     initial begin
         $readmemh("tests/cases/engine_init.hex", init_rows);
@@ -620,6 +806,49 @@ module engine_tb;
         l1_restart = 1'b0;
         @(negedge clk);
         if (ch_valid !== 24'd0) fail("L1 restart left valid channels");
+
+        // signal types through a core reset
+        // The stamps lie ahead of every epoch used below, so the committed channels are stale.
+        write_type(3, 2'd1);
+        write_type(5, 2'd1);
+        write_type(9, 2'd1);
+        write_type(18, 2'd3);
+        write_type(20, 2'd2);
+        write_type(22, 2'd2);
+        for (int ch = 0; ch < 24; ch = ch + 1) begin
+            if (TYPE_MASK[ch]) begin
+                host_write(8'(ch * 10 + 4), {32'd0, 32'h0100_0000});
+            end
+        end
+        commit(5'd3);
+        commit(5'd18);
+        commit(5'd22);
+        type_snapshot("before the core reset", TYPE_MASK, TYPE_COMMITTED, 32'd40, 16'(SNAPS));
+
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+        if (ch_valid !== 24'd0) fail("core reset left valid channels");
+
+        // ch 3 and 18 keep their rows, ch 9 and 22 get a new type, ch 5 and 20 stay uncommitted
+        write_type(9, 2'd0);
+        write_type(22, 2'd3);
+        commit(5'd3);
+        commit(5'd18);
+        commit(5'd22);
+        type_snapshot("after the core reset", TYPE_MASK, TYPE_COMMITTED, 32'd8, 16'd0);
+
+        // Row 9 writes are cut by a core reset in steps of an eighth of a cycle, from one cycle before the
+        // grant to two after. The points sit a sixteenth of a cycle off the edges, so no reset meets an edge.
+        for (int step = 0; step < 24; step = step + 1) begin
+            cut_type_write(20, -PERIOD + PERIOD / 16 + step * PERIOD / 8);
+        end
+        if (cut_kept == 0 || cut_taken == 0) begin
+            fail($sformatf("row 9 writes cut by a core reset: %0d kept the old type and %0d took the new, so the sweep missed the RAM edge", cut_kept, cut_taken));
+        end else begin
+            $display("row 9 writes cut by a core reset: old type kept up to grant %+.3f ns, new type taken from grant %+.3f ns", cut_last_kept, cut_first_taken);
+        end
 
         $display("FIGURE engine_switch_max_cycles %0d (%0d switches, %0d more held by the record stream or a dropped switch)", switch_max, switch_count, switch_waits);
         $display("FIGURE engine_update_max_cycles %0d", update_max);

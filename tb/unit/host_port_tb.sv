@@ -61,6 +61,11 @@ module host_port_tb;
   wire host_rst_n = host_rst_pipe[1];
   wire core_rst_n = core_rst_pipe[1];
 
+  // The kit flop models clear one time unit after their reset falls, so a host edge in that time can
+  // still launch an acknowledge. The checks take the core to be in reset from then on.
+  localparam real CLEAR_DELAY = 1.0;
+  wire #(CLEAR_DELAY) core_cleared_n = core_rst_n;
+
   always @(posedge host_clk or negedge host_rst_pin_n) begin
     if (!host_rst_pin_n)
       host_rst_pipe <= 2'b00;
@@ -169,10 +174,11 @@ module host_port_tb;
   int host_reset_cases = 0;
   int held_reset_cases = 0;
   int core_reset_cases = 0;
+  int dropped_cases = 0;
+  int next_in_reset_cases = 0;
   int first_cycle_accesses = 0;
   int abandoned_seen = 0;
   logic loose_checks = 1'b0;             // skip request and pulse counts next to an interrupted access
-  logic loose_requests = 1'b0;           // allow the access to be done again after a core reset
 
   task automatic fail(input string what);
     errors++;
@@ -278,8 +284,7 @@ module host_port_tb;
   // HOST-SIDE PROTOCOL CHECKS
   logic        last_ack = 1'b0;
   logic        last_req = 1'b0;
-  logic        last_core_rst_n = 1'b0;
-  logic        last_core_pin_n = 1'b0;
+  logic        last_core_cleared_n = 1'b0;
   logic        last_host_rst_n = 1'b0;
   logic [31:0] last_rdata;
 
@@ -289,7 +294,7 @@ module host_port_tb;
     if (host_ack && !last_ack) begin
       if (!last_req)
         fail("host_ack rose without a request");
-      if (!last_core_rst_n || !last_core_pin_n)
+      if (!last_core_cleared_n)
         fail("host_ack rose while the core was in reset");
       if (!last_host_rst_n)
         fail("host_ack rose while the host domain was in reset");
@@ -300,8 +305,7 @@ module host_port_tb;
       fail("host_rdata changed while host_ack was high");
     last_ack <= host_ack;
     last_req <= host_req;
-    last_core_rst_n <= core_rst_n;
-    last_core_pin_n <= core_rst_pin_n;
+    last_core_cleared_n <= core_cleared_n;
     last_host_rst_n <= host_rst_n;
     last_rdata <= host_rdata;
   end
@@ -415,7 +419,8 @@ module host_port_tb;
 
   // HOST MASTER
   // Raises a request and waits for the acknowledge. A reset of the host domain resets the
-  // master as well, which then drops its request at once.
+  // master as well, which then drops its request at once. A core reset asserted after the
+  // request rose drops the access, so the master gives it up in the next host cycle.
   // An acknowledge seen within a cycle of a core reset may belong to an access that the reset then
   // undid, so near_reset tells the checker to take the model from the reset alone.
   logic near_reset;
@@ -425,6 +430,7 @@ module host_port_tb;
                               output logic [31:0] rdata, output logic acked);
     int waited = 0;
     int resets_seen = core_resets;
+    int resets_at_request;
     acked = 1'b0;
     near_reset = 1'b0;
     rdata = 32'd0;
@@ -436,6 +442,7 @@ module host_port_tb;
     host_we = we;
     host_addr = addr;
     host_wdata = data;
+    resets_at_request = core_resets;
     forever begin
       @(posedge host_clk);
       if (!master_holds && (!host_rst_pin_n || !host_rst_n))
@@ -446,6 +453,8 @@ module host_port_tb;
         near_reset = core_resets != resets_seen;
         break;
       end
+      if (core_resets != resets_at_request)
+        break;
       resets_seen = core_resets;
       waited++;
       if (waited > 4000) begin
@@ -522,8 +531,6 @@ module host_port_tb;
 
     if (loose_checks)
       return;
-    if (loose_requests && ctx_requests - ctx_before == 2 && is_ctx(addr) && !addr[0])
-      ctx_before++;
     if (ctx_requests - ctx_before != int'(is_ctx(addr) && !addr[0]))
       fail($sformatf("access to %03h made %0d context requests", addr, ctx_requests - ctx_before));
     if (arms_seen != arms_expected || epochs_seen != epochs_expected || commits_seen != commits_expected)
@@ -757,21 +764,38 @@ module host_port_tb;
     check_outputs();
   endtask
 
-  // The host keeps its request through the core reset, and the access is done again afterwards.
+  // A core reset in mid-access. The host gives up the access when it sees the reset, and starts the
+  // next one during the reset or in the first host cycle after the release.
   task automatic core_reset_case();
     logic [9:0] addr = random_address();
     logic [31:0] data = $urandom;
     logic we = 1'($urandom);
+    logic next_in_reset = 1'($urandom);
     logic [31:0] rdata;
     logic acked;
+    logic next_acked = 1'b0;
+    int resets_before = core_resets;
     if (addr == CH_COMMIT)
       data[4:0] = 5'($urandom_range(0, 31));
+    if (we && is_ctx(addr) && !addr[0] && !write_high_known)
+      addr[0] = 1'b1;
     ctx_delay_max = $urandom_range(0, 1) ? 60 : 8;
-    loose_requests = 1'b1;
     fork
-      access(we, addr, data, 1'b0, rdata, acked);
       begin
-        repeat ($urandom_range(1, 30)) @(posedge core_clk);
+        access(we, addr, data, 1'b0, rdata, acked);
+        // The reset may come before the request rises, or well after the access ends.
+        if (next_in_reset) begin
+          wait (core_resets != resets_before);
+          @(posedge host_clk);
+          #1;
+          if (!core_rst_n) begin
+            random_access(1'b1, next_acked);
+            next_in_reset_cases++;
+          end
+        end
+      end
+      begin
+        repeat ($urandom_range(1, 20)) @(posedge core_clk);
         #($urandom_range(1, 11));
         core_rst_pin_n = 1'b0;
         repeat ($urandom_range(MIN_CORE_RESET, 30)) @(posedge core_clk);
@@ -779,12 +803,20 @@ module host_port_tb;
         core_rst_pin_n = 1'b1;
       end
     join
-    loose_requests = 1'b0;
-    wait (core_rst_n);
     ctx_delay_max = 12;
-    if (!acked)
-      fail("access cut short by a core reset was not completed");
+    if (!core_rst_n)
+      @(posedge core_rst_n);
+    if (!next_acked) begin
+      @(posedge host_clk);
+      #1;
+      first_cycle_accesses++;
+      random_access(1'b1, next_acked);
+    end
+    if (!next_acked)
+      fail("access after a core reset in mid-access was not acknowledged");
     core_reset_cases++;
+    if (!acked)
+      dropped_cases++;
     check_outputs();
   endtask
 
@@ -807,6 +839,210 @@ module host_port_tb;
       check_reset_values();
   endtask
 
+  // CORE RESET ACROSS ONE ACCESS
+  // The core reset is asserted at a swept time after the request rises and lasts 300 ns. The host
+  // lowers its request in the next host cycle, or holds it until well after the release, and then
+  // reads CAP_CFG or writes CH_ENABLE. The dropped access must leave no trace after the reset.
+  localparam real SWEEP_STEP = 2.5;
+  localparam real SWEEP_END = 150.0;
+  localparam real SWEEP_RESET = 300.0;
+  localparam int HOLD_CYCLES = 40;       // host cycles a held request stays up after the release
+  localparam int SWEEP_CASES = (int'(SWEEP_END / SWEEP_STEP) + 1) * 6 * 3 * 2;
+
+  localparam int NEXT_IN_RESET = 0;
+  localparam int NEXT_AFTER_RELEASE = 1;
+  localparam int REQUEST_HELD = 2;
+
+  logic [9:0] dropped_addresses [6] = '{ID, CAP_EPOCH, CTRL, CH_COMMIT, EPOCH, CTX + 10'd20};
+  logic       dropped_writes [6] = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0};
+
+  int sweep_cases = 0;
+  int sweep_dropped = 0;
+  int sweep_served = 0;
+  int sweep_failed [3] = '{0, 0, 0};    // by host behaviour
+  int acks_raised = 0;
+  realtime ack_rise_time;
+  realtime core_release_time;
+  int ctx_at_core_release;
+
+  always @(posedge host_ack) begin
+    acks_raised++;
+    ack_rise_time = $realtime;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_release_time = $realtime;
+    ctx_at_core_release = ctx_requests;
+  end
+
+  task automatic sweep_case(input int kind, input real offset, input int mode, input logic next_write);
+    logic [9:0] addr = dropped_addresses[kind];
+    logic we = dropped_writes[kind];
+    logic [31:0] data = $urandom | 32'h1;
+    logic [31:0] enable_value = {8'd0, 24'($urandom) | 24'h1};
+    logic [31:0] rdata;
+    logic [31:0] dropped_rdata;
+    logic [31:0] expected;
+    logic acked = 1'b0;
+    logic seen = 1'b0;
+    logic served = 1'b0;
+    logic dropped;
+    logic next_acked;
+    logic reset_seen = 1'b0;
+    realtime reset_time = 1.0e15;
+    int acks_at_request;
+    int held = 0;
+    int errors_before = errors;
+    string label;
+
+    if (addr == CTRL)
+      data = 32'd1;
+    if (addr == CH_COMMIT)
+      data = $urandom_range(0, 23);
+    label = $sformatf("core reset %0.1f ns into a %s of %03h, %s", offset, we ? "write" : "read", addr,
+                      mode == NEXT_IN_RESET ? "next access raised in the reset" :
+                      mode == NEXT_AFTER_RELEASE ? "next access raised after the release" : "request held");
+
+    @(posedge host_clk);
+    #1;
+    acks_at_request = acks_raised;
+    host_we = we;
+    host_addr = addr;
+    host_wdata = data;
+    host_req = 1'b1;
+    fork
+      begin
+        #(offset);
+        core_rst_pin_n = 1'b0;
+        reset_time = $realtime;
+        reset_seen = 1'b1;
+        #(SWEEP_RESET);
+        core_rst_pin_n = 1'b1;
+      end
+      begin
+        // Dropped access
+        forever begin
+          @(posedge host_clk);
+          if (host_ack) begin
+            acked = 1'b1;
+            dropped_rdata = host_rdata;
+            break;
+          end
+          if (!core_cleared_n && mode != REQUEST_HELD)
+            break;
+          if ($realtime < reset_time + CLEAR_DELAY)
+            seen = 1'b1;
+          if (reset_seen && core_rst_n)
+            held++;
+          if (held == HOLD_CYCLES)
+            break;
+        end
+        #1;
+        host_req = 1'b0;
+        host_we = 1'($urandom);
+        host_addr = 10'($urandom);
+        host_wdata = $urandom;
+        @(posedge host_clk);
+        while (host_ack)
+          @(posedge host_clk);
+
+        // A held request that no host edge saw before the reset cannot be told from one raised in
+        // the reset, so it may also be served after the release, as its own access.
+        if (acked && ack_rise_time >= reset_time + CLEAR_DELAY && !seen && ack_rise_time > core_release_time) begin
+          served = 1'b1;
+          sweep_served++;
+          if (we)
+            model_write(addr, data);
+        end else if (acked && ack_rise_time >= reset_time + CLEAR_DELAY) begin
+          fail($sformatf("%s: the dropped access was acknowledged %0.1f ns after the core reset with %08h",
+                         label, ack_rise_time - reset_time, dropped_rdata));
+        end
+        if (acked && !we && dropped_rdata != expected_read(addr))
+          fail($sformatf("%s: read of %03h returned %08h, expected %08h", label, addr, dropped_rdata,
+                         expected_read(addr)));
+        if (acks_raised - acks_at_request != int'(acked))
+          fail($sformatf("%s: host_ack rose with no request", label));
+        dropped = !acked || ack_rise_time >= reset_time + CLEAR_DELAY;
+
+        // Next access
+        while (!reset_seen)
+          @(posedge host_clk);
+        if (mode != NEXT_IN_RESET) begin
+          if (!core_rst_n)
+            @(posedge core_rst_n);
+          @(posedge host_clk);
+        end
+        #1;
+        if (mode == NEXT_IN_RESET && core_rst_n)
+          fail($sformatf("%s: the core reset ended before the next access", label));
+        acks_at_request = acks_raised;
+        if (next_write) begin
+          host_cycle(1'b1, CH_ENABLE, enable_value, 1'b1, rdata, next_acked);
+          model_write(CH_ENABLE, enable_value);
+          host_cycle(1'b0, CH_ENABLE, 32'd0, 1'b0, rdata, next_acked);
+          if (rdata != enable_value)
+            fail($sformatf("%s: CH_ENABLE reads %08h after its write was acknowledged, expected %08h", label,
+                           rdata, enable_value));
+        end else begin
+          host_cycle(1'b0, CAP_CFG, 32'd0, 1'b1, rdata, next_acked);
+          if (rdata != 32'h00000008)
+            fail($sformatf("%s: read of 003 returned %08h, expected 00000008", label, rdata));
+        end
+        if (!next_acked)
+          fail($sformatf("%s: the next access was not acknowledged", label));
+        if (acks_raised - acks_at_request != 1 + int'(next_write))
+          fail($sformatf("%s: %0d acknowledges for the next access", label, acks_raised - acks_at_request));
+        if (mode == NEXT_IN_RESET && ack_rise_time < core_release_time)
+          fail($sformatf("%s: the next access was acknowledged in the core reset", label));
+      end
+    join
+
+    // State left by the dropped access
+    if (we && addr == CAP_EPOCH) begin
+      host_cycle(1'b0, CAP_EPOCH, 32'd0, 1'b0, rdata, next_acked);
+      expected = expected_read(CAP_EPOCH);
+      if (rdata != expected)
+        fail($sformatf("%s: CAP_EPOCH reads %08h, expected %08h", label, rdata, expected));
+    end
+    repeat (4)
+      @(posedge core_clk);
+    if (arms_seen != arms_expected || commits_seen != commits_expected || epochs_seen != epochs_expected)
+      fail($sformatf("%s: pulses after the reset arm %0d/%0d commit %0d/%0d epoch %0d/%0d", label, arms_seen,
+                     arms_expected, commits_seen, commits_expected, epochs_seen, epochs_expected));
+    if (ctx_requests - ctx_at_core_release != int'(served && is_ctx(addr)))
+      fail($sformatf("%s: %0d context requests after the reset", label, ctx_requests - ctx_at_core_release));
+    if (cap_epoch != m_cap_epoch || cap_quarters != m_quarters || cap_offset != m_offset || ch_enable != m_enable)
+      fail($sformatf("%s: register outputs differ from the model", label));
+
+    sweep_cases++;
+    sweep_dropped += int'(dropped);
+    if (errors != errors_before)
+      sweep_failed[mode]++;
+  endtask
+
+  task automatic core_reset_sweep();
+    for (real offset = 0.0; offset <= SWEEP_END; offset += SWEEP_STEP)
+      foreach (dropped_addresses[kind])
+        for (int mode = NEXT_IN_RESET; mode <= REQUEST_HELD; mode++)
+          for (int next_write = 0; next_write < 2; next_write++)
+            sweep_case(kind, offset, mode, 1'(next_write));
+    $display("core reset sweep: %0d cases, %0d dropped before their acknowledge, %0d held and served", sweep_cases,
+             sweep_dropped, sweep_served);
+    $display("core reset sweep: %0d failed with the next access in the reset, %0d after the release, %0d held",
+             sweep_failed[NEXT_IN_RESET], sweep_failed[NEXT_AFTER_RELEASE], sweep_failed[REQUEST_HELD]);
+    if (sweep_cases != SWEEP_CASES || sweep_dropped < sweep_cases / 2)
+      fail("too few core reset sweep cases");
+  endtask
+
+  // WATCHDOG
+  // A design that stops acknowledging would spend the full wait on every access, well past the
+  // run's time limit, so the bench ends itself instead.
+  initial begin
+    #20ms;
+    $display("FAIL host_port_tb: still running after 20 ms, %0d errors", errors);
+    $fatal(1);
+  end
+
   // SEQUENCE
   initial begin
     logic acked;
@@ -826,6 +1062,7 @@ module host_port_tb;
     check_access_types();
     check_context_order();
     check_errors();
+    core_reset_sweep();
 
     for (int n = 0; n < ACCESSES; n++) begin
       if (n % 50 == 0)
@@ -846,11 +1083,13 @@ module host_port_tb;
     end
     check_reset_values();
 
-    if (host_reset_cases < RESET_CASES / 8 || held_reset_cases < RESET_CASES / 4 || core_reset_cases < RESET_CASES || first_cycle_accesses < RESET_CASES)
+    if (host_reset_cases < RESET_CASES / 8 || held_reset_cases < RESET_CASES / 4 || core_reset_cases < RESET_CASES
+        || dropped_cases < RESET_CASES / 4 || next_in_reset_cases < RESET_CASES / 8 || first_cycle_accesses < RESET_CASES)
       fail("too few reset cases");
     $display("host_port_tb seed=%0d accesses=%0d context=%0d host_resets=%0d core_resets=%0d first_cycle=%0d",
              seed, accesses, ctx_accesses, host_reset_cases, core_reset_cases, first_cycle_accesses);
-    $display("host_port_tb held_through_host_reset=%0d abandoned_cycles=%0d", held_reset_cases, abandoned_seen);
+    $display("host_port_tb held_through_host_reset=%0d dropped_by_core_reset=%0d next_in_core_reset=%0d abandoned_cycles=%0d",
+             held_reset_cases, dropped_cases, next_in_reset_cases, abandoned_seen);
     if (errors != 0) begin
       $display("FAIL host_port_tb: %0d errors", errors);
       $fatal(1);
