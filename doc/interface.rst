@@ -107,7 +107,8 @@ An access takes about four host cycles plus four core cycles, and an access to a
 switch (20 core cycles) more. host_ack is never raised while the host or the core domain is in reset, and an access that
 is pending when either reset is asserted is dropped without an acknowledge. The host must lower host_req before it
 retries after a reset, because a request held through a core reset starts nothing. A request raised while the core is
-in reset is performed once the core is out of reset.
+in reset, which includes one that host_clk first samples then, is performed once the core is out of reset. A request
+still high when a host reset ends is taken as a new access.
 
 Registers
 ---------

@@ -166,16 +166,22 @@ Each unit has a short bench of its own under ``tb/unit/``, run against vectors f
    * - datapath_tb
      - reader, NCOs and correlator at TAPS 6, 8 and 12, on boundary phases and extreme rates
    * - engine_tb
-     - three snapshots through the pass, switches and loop updates, host writes in flight, same-row holds
-   * - host_port_tb, result_stream_tb
-     - the four-phase port at asynchronous clocks with resets of either side, and the stream under random back-pressure
+     - three snapshots through the pass, switches and loop updates, host writes in flight, same-row holds; the signal
+       type of records that are not visited after a core reset, and row 9 writes cut by a core reset at 24 points
+       around the grant, with the type compared to the RAM's row
+   * - host_port_tb
+     - the four-phase port at asynchronous clocks with resets of either side; a core reset swept from 0 to 150 ns into
+       reads and writes, with the next access raised in the reset, in the first cycle after it or held (2,196 cases)
+   * - result_stream_tb
+     - the stream under random back-pressure
 
 ``make unit`` runs every bench in ``tb/unit/`` on the RTL in the simulator in four states, and the engine bench a
 second time on the RAM wrapper with the kit's macro model. It prints one line per bench and takes about 12 s, and
-``make ci`` runs it. ``make unit-test`` gives the benches four broken copies of the wrappers, each of which must fail
+``make ci`` runs it. ``make unit-test`` gives the benches seven broken copies of the RTL, each of which must fail
 with its own message: gate enables taken a cycle late, ring port 1 clocked from port 0's gate, a context RAM port 1
-gate always enabled (the SRAM wrapper bench), and the ring gates held shut (the ring bank bench, which compares in four
-states, so that unknown read data fails).
+gate always enabled (the SRAM wrapper bench), the ring gates held shut (the ring bank bench, which compares in four
+states, so that unknown read data fails), a host request kept through a core reset (the host port bench), and the
+channel types cleared by a core reset or taken a cycle before the RAM takes row 9 (the engine bench).
 
 ``tests/cases/code_first_chips.py`` checks the generators' first chips against figures published in the ICDs.
 
@@ -289,5 +295,11 @@ Known gaps
 - No simulation covers scan_mode changing while a clock is high (review item C4); the protocol alone prevents it.
 - Each unit bench runs once at its default settings in ``make unit``, so the datapath bench's other TAPS values are
   not in the target. The engine bench has no watchdog of its own, so a hang is stopped by the target's 120 s time-out.
+- The host port bench's core reset sweep completes an access in about 100 ns, so its reset times from about 102.5 to
+  150 ns fall after the acknowledge. Whether a dropped context write reached the RAM is not checked, and a request
+  that host_clk first samples less than a cycle before the core reset may be served or dropped (96 of the 2,196 cases
+  were served), which the bench accepts either way.
+- The engine bench pulses the engine's own reset for four cycles, not the block reset through its synchronizer, and
+  only while the engine is idle. Its row 9 write sweep runs at zero delay and never asserts the reset on a clock edge.
 - Two mutants change nothing at the pins and are left: the divider's quotient and the CORDIC's running flag without
   reset. Every reader of either waits for a start that rewrites it.
