@@ -12,6 +12,16 @@ module sram_512x32 (
   // Chip select is held off in scan mode, so shifting never reads or writes the array.
   wire select = cs & ~scan_mode;
 
+  // SCAN BYPASS
+  // In scan mode the array is deselected and its read port holds an unknown word, so the read data comes from
+  // this port's own inputs instead: the write data, with chip select, write enable and the address added into
+  // the low eleven bits. Every input reaches a read-data bit through one exclusive OR, and the write data sets
+  // each bit to either value. Outside scan mode the read data is the array's.
+  wire [31:0] macro_rdata;
+  wire [31:0] bypass_rdata = wdata ^ {21'd0, addr, we, cs};
+
+  assign rdata = scan_mode ? bypass_rdata : macro_rdata;
+
   // Port 0's clock pulses only in the cycles of an access. The macro takes its inputs at the rising edge and reads
   // or writes at the falling edge of the same pulse, so no later edge is needed; between accesses the read data
   // holds. The test enable is tied low: in scan modes the select is low and the macro sees no clock.
@@ -34,7 +44,7 @@ module sram_512x32 (
     .wmask0 (4'hf),
     .addr0  (addr),
     .din0   (wdata),
-    .dout0  (rdata),
+    .dout0  (macro_rdata),
     .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (9'd0),
