@@ -21,7 +21,7 @@ export FLOW_HOOKS = tools/hooks
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place cts route eco finish gds views layout-picture signoff signoff-base ci-flow equiv early fpcheck fpcheck-test feeds ci clean
-all: gds views bypass-gds bypass-views
+all: gds views
 
 # STAGE KEYS
 # A stage is redone when the content of its inputs or of an earlier stage's inputs changes. Each key is a hash of
@@ -137,10 +137,7 @@ layout-picture: finish
 	convert $(BUILD)/finish/$(TOP).png -colors 48 doc/$(TOP)_layout.png
 
 # SIGN-OFF
-# Release 1.4's layout is signed off first and then the SRAM test bypass built on it (mk/bypass.mk), each with its
-# own checks; the second runs even where the first fails.
-signoff:
-	$(MAKE) -k signoff-base signoff-bypass
+signoff: signoff-base
 
 # Every stage is redone whose inputs changed, so from a clean checkout this builds the whole layout first.
 # The own checks run on the finished layout with the sign-off command's extracted parasitics, whatever its verdict;

@@ -1,6 +1,7 @@
 # SCAN CAPTURE
 # The chains are loaded, one capture edge is given in test mode and every flop is unloaded and compared with its
-# next state evaluated from the synthesized netlist. It depends on files alone, so that it never starts a stage.
+# next state evaluated from the synthesized netlist. The SRAM test bypass gives every read port a known word in scan
+# mode, so no flop may be unknown. It depends on files alone, so that it never starts a stage.
 .PHONY: capture-sim capture-sim-test
 checks: capture-sim
 checks-test: capture-sim-test
@@ -33,12 +34,13 @@ capture_files = python3 scripts/sim_files.py --out $(3) --bench scripts/capture_
 capture-sim: $(CAPTURE_SCANDEF)
 	@$(call capture_inputs,$(BUILD)/synth/$(TOP).v $(SCAN_NETLIST) $(CAPTURE_SCANDEF))
 	$(call capture_netlist,$(CHECKS)/capture,$(BUILD)/synth/$(TOP).v)
-	$(call capture_expect,$(CHECKS)/capture,$(CHECKS)/capture,$(CAPTURE_SCANDEF),$(SCAN_NETLIST))
+	$(call capture_expect,$(CHECKS)/capture,$(CHECKS)/capture,$(CAPTURE_SCANDEF),$(SCAN_NETLIST),--unknown-limit 0)
 	rm $(CHECKS)/capture/synth.json
 	$(call capture_files,$(CHECKS)/capture,$(SCAN_NETLIST),$(CHECKS)/capture/capture.f)
 	$(call run_simulation,$(CHECKS)/capture/capture.f,capture_tb,$(CHECKS)/capture/capture.log) \
 	    || { grep -E '^(pattern|CAPTURE)' $(CHECKS)/capture/capture.log || tail -20 $(CHECKS)/capture/capture.log; exit 1; }
 	grep -E '^(pattern|CAPTURE)' $(CHECKS)/capture/capture.log
+	! grep -E '^pattern .* [1-9][0-9]* unknown' $(CHECKS)/capture/capture.log
 	grep -q '^CAPTURE PASS' $(CHECKS)/capture/capture.log
 
 # One flop loading another register's output in place of its logic must fail at that flop alone. Two swapped

@@ -1,10 +1,8 @@
 .PHONY: handoff handoff-lef handoff-lef-test handoff-liberty handoff-liberty-test handoff-sdc handoff-sdc-test \
-    handoff-scandef bypass-handoff
+    handoff-scandef
 
 # HAND-OFF
 # make handoff HANDOFF_RUN="run 15" packs what make signoff left in $(BUILD) and $(SIGNOFF_OUT), and checks the views.
-# make bypass-handoff does the same for the SRAM test bypass's layout, with release 1.4's scan definition, since the
-# ECO adds no flop.
 # The timing models are written again from sign-off's parasitics, one session for each corner. The hand-off SDCs are
 # the committed ones with sdc.tcl and the corner role resolved, one for each mode and corner, since both the SRAM
 # derates and the reference pin of each port budget differ between the corners.
@@ -147,7 +145,3 @@ handoff-scandef:
 	$(call scan_def_check,$(HANDOFF_OUT)/$(TOP).scandef,$(HANDOFF_OUT)/$(TOP).v,$(HANDOFF_OUT)/$(TOP).def,$(HANDOFF_CHECKS)/scan_def.txt); \
 	    status=$$?; cat $(HANDOFF_CHECKS)/scan_def.txt; exit $$status
 
-# The SRAM test bypass's hand-off, from its own build folder and sign-off output.
-bypass-handoff:
-	$(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(BYPASS) SIGNOFF_OUT=$(BYPASS_SIGNOFF_OUT) \
-	    HANDOFF_RUN="$(HANDOFF_RUN)"

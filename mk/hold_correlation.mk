@@ -1,4 +1,4 @@
-.PHONY: hold-correlation bypass-hold-correlation hold-correlation-test
+.PHONY: hold-correlation hold-correlation-test
 
 # HOLD CORRELATION
 # Hold slack at the fast corner with the sign-off SPEF against the flow's own extractions, one session for each mode.
@@ -21,10 +21,7 @@ cat $(3)/hold_correlation.rst
 endef
 
 hold-correlation:
-	$(call hold_correlation,$(BUILD)/finish/$(TOP).odb,$(SIGNOFF_OUT),$(HOLD_REPORTS),release 1.4)
-
-bypass-hold-correlation:
-	$(call hold_correlation,$(BYPASS)/finish/$(TOP).odb,$(BYPASS_SIGNOFF_OUT),$(BYPASS)/reports,SRAM test bypass)
+	$(call hold_correlation,$(BUILD)/finish/$(TOP).odb,$(SIGNOFF_OUT),$(HOLD_REPORTS),release 1.6)
 
 # A missing sign-off report, a missing SPEF and a SPEF of another design must each stop the report.
 HOLD_TEST = $(HOLD_REPORTS)/hold_correlation_test

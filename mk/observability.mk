@@ -1,12 +1,15 @@
 # CAPTURE OBSERVABILITY
-# Cells whose output reaches no flop and no output port in capture mode, by class, on release 1.4's routed netlist
-# and on the ECO's. In release 1.4 the logic in front of the SRAM macros is unobserved, so its figure is only
-# reported. The ECO must leave no such cell. The check reads files alone, so that it never starts a stage.
+# Cells whose output reaches no flop and no output port in capture mode, by class, on the routed netlist. The SRAM
+# test bypass leaves no such cell in front of the macro pins. The check reads files alone, so that it never starts
+# a stage.
 .PHONY: observability observability-test
-OBSERVABILITY = $(BYPASS)/checks/observability
-OBSERVABILITY_NETLISTS = $(BUILD)/views/$(TOP).v $(BYPASS)/views/$(TOP).v
+checks: observability
+checks-test: observability-test
 
-observability_inputs = for file in $(OBSERVABILITY_NETLISTS) $(SLOW_LIB) $(SRAM_LIBS); do \
+OBSERVABILITY = $(CHECKS)/observability
+OBSERVABILITY_NETLIST = $(BUILD)/views/$(TOP).v
+
+observability_inputs = for file in $(OBSERVABILITY_NETLIST) $(SLOW_LIB) $(SRAM_LIBS); do \
     test -e $$file || { echo "observability: $$file is missing"; exit 1; }; done
 
 # $(1): netlist, $(2): report, $(3): further options
@@ -19,32 +22,30 @@ endef
 observability:
 	@$(observability_inputs)
 	mkdir -p $(OBSERVABILITY)
-	$(call observability_run,$(BUILD)/views/$(TOP).v,$(OBSERVABILITY)/release_1_4.txt,\
-	    --report-only --name "release 1.4"); status=$$?; cat $(OBSERVABILITY)/release_1_4.txt; exit $$status
-	$(call observability_run,$(BYPASS)/views/$(TOP).v,$(OBSERVABILITY)/bypass.txt,--name "release 1.5"); \
-	    status=$$?; cat $(OBSERVABILITY)/bypass.txt; exit $$status
+	$(call observability_run,$(OBSERVABILITY_NETLIST),$(OBSERVABILITY)/layout.txt,--name "release 1.6"); \
+	    status=$$?; cat $(OBSERVABILITY)/layout.txt; exit $$status
 
-# One context bank's bypass select tied low must fail, with more cells in front of that bank's macro than the ECO
-# leaves there, and with its bypass cells among the blocked ones.
+# One context bank's bypass select tied low must fail, with more cells in front of that bank's macro than the
+# layout leaves there, and with its bypass cells among the blocked ones.
 OBSERVABILITY_WRAPPER = u_engine/u_bank0
 OBSERVABILITY_MACRO = $(OBSERVABILITY_WRAPPER)/u_macro
 observability-test:
 	@$(observability_inputs)
 	rm -rf $(OBSERVABILITY)/tied && mkdir -p $(OBSERVABILITY)/tied
-	python3 tests/cases/observability_bypass_tied.py $(BYPASS)/views/$(TOP).v $(OBSERVABILITY)/tied/$(TOP).v \
+	python3 tests/cases/observability_bypass_tied.py $(OBSERVABILITY_NETLIST) $(OBSERVABILITY)/tied/$(TOP).v \
 	    '$(OBSERVABILITY_WRAPPER)'
-	! cmp -s $(BYPASS)/views/$(TOP).v $(OBSERVABILITY)/tied/$(TOP).v
-	$(call observability_run,$(BYPASS)/views/$(TOP).v,$(OBSERVABILITY)/tied/untied.txt,--report-only)
+	! cmp -s $(OBSERVABILITY_NETLIST) $(OBSERVABILITY)/tied/$(TOP).v
+	$(call observability_run,$(OBSERVABILITY_NETLIST),$(OBSERVABILITY)/tied/untied.txt,--report-only)
 	! $(call observability_run,$(OBSERVABILITY)/tied/$(TOP).v,$(OBSERVABILITY)/tied/tied.txt,--name "bypass tied")
 	grep -E '^(OBSERVABILITY|  $(OBSERVABILITY_MACRO) )' $(OBSERVABILITY)/tied/tied.txt
 	grep -q '^OBSERVABILITY FAIL: [0-9]* cells in front of the SRAM macro pins reach no flop or output port in capture' \
 	    $(OBSERVABILITY)/tied/tied.txt
 	untied=$$(awk '$$1 == "$(OBSERVABILITY_MACRO)" { print $$2 }' $(OBSERVABILITY)/tied/untied.txt); \
 	    tied=$$(awk '$$1 == "$(OBSERVABILITY_MACRO)" { print $$2 }' $(OBSERVABILITY)/tied/tied.txt); \
-	    echo "cells in front of $(OBSERVABILITY_MACRO): $$untied in the ECO, $$tied with the select tied"; \
-	    test -n "$$untied" && test -n "$$tied" && test $$tied -gt $$untied
+	    echo "cells in front of $(OBSERVABILITY_MACRO): $${untied:-0} in the layout, $$tied with the select tied"; \
+	    test -n "$$tied" && test $$tied -gt $${untied:-0}
 	untied=$$(awk '$$1 == "blocked" { print $$2 }' $(OBSERVABILITY)/tied/untied.txt); \
 	    tied=$$(awk '$$1 == "blocked" { print $$2 }' $(OBSERVABILITY)/tied/tied.txt); \
-	    echo "blocked cells: $$untied in the ECO, $$tied with the select tied"; \
+	    echo "blocked cells: $$untied in the layout, $$tied with the select tied"; \
 	    test -n "$$untied" && test -n "$$tied" && test $$tied -ge $$((untied + 32))
 	@echo "observability-test: the tied bypass select of $(OBSERVABILITY_WRAPPER) was caught"

@@ -64,7 +64,9 @@ endef
 
 # A gate enable taken a cycle late on every SRAM port, a ring port 1 clock driven from port 0's gate and a context
 # RAM port 1 gate that is always enabled must each fail the wrapper bench with its own message, and ring gates held
-# shut must fail the ring bank bench. A host request kept through a core reset must fail the host port bench, and
+# shut must fail the ring bank bench. An inverted bypass select must fail the ring's bypass reads and its reads
+# outside scan mode, and nothing on the context RAM; dropping chip select from the context RAM's port 0 word must
+# fail that port alone, with cs the only input that flips nothing. A host request kept through a core reset must fail the host port bench, and
 # channel types cleared by the core reset or taken a cycle before the RAM takes row 9 the engine bench.
 unit-test:
 	$(call unit_broken,late,tests/cases/sram_enable_late.sed,sram_512x32 sram_256x32)
@@ -85,6 +87,20 @@ unit-test:
 	timeout $(UNIT_SECONDS) $(call run_simulation,$(UNIT_OUT)/ring_shut/run.f,ring_bank_tb,$(UNIT_OUT)/ring_shut/run.log); \
 	    ! { $(call unit_passed,$(UNIT_OUT)/ring_shut/run.log); }
 	grep -m 1 'L1 read of word [0-9]* returned' $(UNIT_OUT)/ring_shut/run.log
+	$(call unit_broken,select_inverted,tests/cases/bypass_select_inverted.sed,sram_512x32)
+	grep -m 3 'ring bypass with' $(UNIT_OUT)/select_inverted/run.log
+	grep -q 'ring bypass with wdata [0-9a-f]*, addr [0-9a-f]*, we [01], cs [01] returned' $(UNIT_OUT)/select_inverted/run.log
+	grep -q 'ring read data held through scan mode: row 5 returned' $(UNIT_OUT)/select_inverted/run.log
+	grep -q 'ring read in the first cycle after the bypass: row 8 returned' $(UNIT_OUT)/select_inverted/run.log
+	grep -q 'wrong (ring [1-9][0-9]*, context port 0 0, port 1 0)$$' $(UNIT_OUT)/select_inverted/run.log
+	! grep -q 'context .*returned' $(UNIT_OUT)/select_inverted/run.log
+	$(call unit_broken,cs_dropped,tests/cases/bypass_cs_dropped.sed,sram_256x32)
+	grep -m 3 -E 'context port 0 bypass with|flips no read-data bit' $(UNIT_OUT)/cs_dropped/run.log
+	grep -q 'context port 0 bypass with wdata [0-9a-f]*, addr [0-9a-f]*, we [01], cs 1 returned' $(UNIT_OUT)/cs_dropped/run.log
+	! grep -q 'context port 0 bypass with .* cs 0 returned' $(UNIT_OUT)/cs_dropped/run.log
+	grep -q 'context bypass input cs flips no read-data bit in 34 of 34 backgrounds' $(UNIT_OUT)/cs_dropped/run.log
+	test $$(grep -c 'flips no read-data bit' $(UNIT_OUT)/cs_dropped/run.log) -eq 1
+	grep -q 'wrong (ring 0, context port 0 [1-9][0-9]*, port 1 0)$$' $(UNIT_OUT)/cs_dropped/run.log
 	$(call unit_reset_fault,request_kept,tests/cases/host_port_request_kept.sed,host_port,host_port_tb)
 	grep -m 1 'into a read of 000, next access raised in the reset: read of 003 returned 54524b31, expected 00000008' \
 	    $(UNIT_OUT)/request_kept/run.log
@@ -94,5 +110,5 @@ unit-test:
 	$(call unit_reset_fault,type_at_grant,tests/cases/engine_type_at_grant.sed,context_engine,engine_tb,$(UNIT_OPTIONS_engine_tb))
 	grep -m 1 'core reset at grant +[0-9.]* ns: ch_type of ch 20 is 3 but row 9 holds 2' $(UNIT_OUT)/type_at_grant/run.log
 	@echo "unit-test: the late enables, the clocked ring port 1, the forced-on context port 1 gate and the shut ring" \
-	    "gates were caught, and so were the request kept through a core reset, the channel types cleared by it and" \
-	    "a type taken before its row"
+	    "gates were caught, and so were the inverted bypass select, the dropped chip select, the request kept" \
+	    "through a core reset, the channel types cleared by it and a type taken before its row"

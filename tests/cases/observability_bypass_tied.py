@@ -5,9 +5,10 @@ source, target, wrapper = sys.argv[1:4]
 text = open(source).read()
 
 # BYPASS MUXES OF THE WRAPPER
-# Each read-data bit leaves the bypass through an a22o (dout & ~scan_mode | scan_mode & bypass) or a mux2. Tying
-# their select inputs to the macro side stands for a bypass select held low in that wrapper.
-prefix = "\\" + wrapper + "/bypass_"
+# Each read-data bit leaves the bypass through an a22o (dout & ~scan_mode | scan_mode & bypass) or a mux2, the
+# only cells of either kind in a wrapper. Tying their select inputs to the macro side stands for a bypass select held
+# low in that wrapper.
+prefix = "\\" + wrapper + "/"
 ties = {"a22o": {"A2": "1'b1", "B1": "1'b0"}, "mux2": {"S": "1'b0"}}
 edits = []
 for cell in re.finditer(r"^ (\S+) (\S+)\s+\(([^;]*)\);", text, re.M):
