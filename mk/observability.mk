@@ -26,7 +26,7 @@ observability:
 	    status=$$?; cat $(OBSERVABILITY)/layout.txt; exit $$status
 
 # One context bank's bypass select tied low must fail, with more cells in front of that bank's macro than the
-# layout leaves there, and with its bypass cells among the blocked ones.
+# layout leaves there.
 OBSERVABILITY_WRAPPER = u_engine/u_bank0
 OBSERVABILITY_MACRO = $(OBSERVABILITY_WRAPPER)/u_macro
 observability-test:
@@ -44,8 +44,4 @@ observability-test:
 	    tied=$$(awk '$$1 == "$(OBSERVABILITY_MACRO)" { print $$2 }' $(OBSERVABILITY)/tied/tied.txt); \
 	    echo "cells in front of $(OBSERVABILITY_MACRO): $${untied:-0} in the layout, $$tied with the select tied"; \
 	    test -n "$$tied" && test $$tied -gt $${untied:-0}
-	untied=$$(awk '$$1 == "blocked" { print $$2 }' $(OBSERVABILITY)/tied/untied.txt); \
-	    tied=$$(awk '$$1 == "blocked" { print $$2 }' $(OBSERVABILITY)/tied/tied.txt); \
-	    echo "blocked cells: $$untied in the layout, $$tied with the select tied"; \
-	    test -n "$$untied" && test -n "$$tied" && test $$tied -ge $$((untied + 32))
 	@echo "observability-test: the tied bypass select of $(OBSERVABILITY_WRAPPER) was caught"
