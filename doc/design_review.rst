@@ -226,8 +226,8 @@ or check that covers it.
        clocked, so its unload is unknown.
      - minor
      - The 352 flops that take read data within one cycle are named in :doc:`plan` (SRAM observability), and a pattern
-       on release 1.4 must mask them. Release 1.5's bypass gives them known values in scan mode (B1 to B10).
-     - capture-sim (these flops are evaluated as unknown and not compared; every other flop is)
+       on release 1.4 must mask them. The SRAM test bypass gives them known values in scan mode (B1 to B10).
+     - capture-sim, which allows no unknown flop
    * - C4
      - scan_mode changes while a clock at the muxes is high, and the plain mux passes a runt pulse to a tree.
      - serious
@@ -237,9 +237,16 @@ or check that covers it.
 SRAM test bypass
 ----------------
 
-Release 1.5 adds the SRAM test bypass as an ECO on release 1.4's routed layout (:doc:`plan`, Test). The change was
-read against the requirements, the release 1.4 plan and the ECO's scripts, and against the first sign-off of the
-ECO's layout (run 43). Each row is a fault or hazard and the check that covers it.
+The rows below were read on release 1.5, which added the SRAM test bypass as an ECO on release 1.4's routed layout,
+against the requirements, the release 1.4 plan, the ECO's scripts and the first sign-off of the ECO's layout (run 43).
+In release 1.6 the bypass is part of the wrappers' RTL and is synthesized, placed and routed with the design
+(:doc:`plan`, Test).
+
+B1, B2 and B5 came from the ECO stage's tracing and naming of nets in the routed database, and B3 from new cells that
+loaded nets sized without them. These four no longer apply, since synthesis connects the bypass and the flow's repair
+sizes every net with all of its loads. The fixes of B4 and B10 were a placement rule and held nets of the ECO stage,
+which the flow does not have, so those rows give the fix of each release. B6 to B9 still apply. Where a row that still
+applies was covered by a ``bypass-*`` target of release 1.5, it now names the check of release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -279,8 +286,9 @@ ECO's layout (run 43). Each row is a fault or hazard and the check that covers i
      - The a22o_1 mux lies on the half-cycle read path. A cell moved far from its dout pin adds wire on both sides and
        could take 1.2 ns of the 2.160 ns at ss_100C_1v60.
      - moderate
-     - The cells start outside the macro's 20 um halo beside their pin, so legalizing moves them 3 um at the median.
-     - sign-off setup at ss_100C_1v60 on the read-data endpoints (run 44)
+     - Release 1.5: the cells start outside the macro's 20 um halo beside their pin, so legalizing moves them 3 um at
+       the median. Release 1.6: the flow places and repairs the path like any other.
+     - sign-off setup at ss_100C_1v60 on the read-data endpoints (run 44 on release 1.5)
    * - B5
      - 842 nets had no parasitics in run 43, because the new cells under the ring wrappers were created with bare
        brackets while release 1.4's names escape them.
@@ -299,28 +307,94 @@ ECO's layout (run 43). Each row is a fault or hazard and the check that covers i
      - In shift the bypass inputs toggle every cycle, so the cones and the read-data nets toggle too, where they were
        still in release 1.4.
      - minor
-     - No change. About 1.7 mW at ss_100C_1v60, and no bypass output reaches a clock, reset, SCE or SCD pin.
-     - scan flush through every chain on the ECO's netlist; sign-off slack in shift
+     - No change. About 1.7 mW at ss_100C_1v60 on release 1.5, and no bypass output reaches a clock, reset, SCE or
+       SCD pin.
+     - scan flush through every chain on the routed netlist; sign-off slack in shift
    * - B8
      - An unknown value reaches the bypass in capture.
      - minor
      - No change. Every bypass input comes from scanned flops through logic, and the dout term is blocked by the
        complement of scan_mode in the a22o or by the mux select.
-     - ``make bypass-capture-sim`` with no flop unknown
+     - capture-sim, which allows no unknown flop
    * - B9
      - A comparison with scan_mode low does not prove the bypass itself, and the RTL bench never raises scan_mode.
      - serious
-     - Sign-off equiv compares the ECO's netlist with the patched synthesis with scan_mode free. The wrapper bench
-       gains a scan-mode section against the table in :doc:`plan` as a patch of its own.
-     - sign-off equiv; ``make bypass-unit``
+     - Sign-off equiv compares the netlists with the RTL, which holds the bypass. The wrapper bench has a scan-mode
+       section against the table in :doc:`plan`.
+     - sign-off equiv; wrapper bench in ``make unit``; ``make unit-test`` (an inverted bypass select and a dropped
+       chip select must fail)
    * - B10
      - The ECO's repair put buffers between a data or address net and its macro pin alone, so those buffers reach no
        flop in capture (25 on run 46's layout).
      - minor
-     - Each data and address bit is read on the net at its macro pin, which every repair holds; where the loads lie
-       over 150 um away or the pin would be slow, a buffer beside the pin reads it for them. The select gates are
-       constant under scan_mode in capture and are counted in that class.
-     - ``make observability`` (macro front 0 on run 47's layout)
+     - Release 1.5: each data and address bit is read on the net at its macro pin, which every repair holds; where the
+       loads lie over 150 um away or the pin would be slow, a buffer beside the pin reads it for them. Release 1.6
+       holds no net, so nothing prevents such a buffer: run 50 leaves 465, an open item. Holding the nets from
+       placement on left 15, but slewed the ring write data nets, each across five macros, at up to 4.62 ns. The
+       select gates are constant under scan_mode in capture and are counted in that class.
+     - ``make observability`` on the routed netlist in ``make checks`` (macro front 0 on run 47's layout, 465 on
+       run 50's, failed)
+
+Core reset
+----------
+
+Release 1.6 fixes two faults of the host port and the context engine at a core reset (:doc:`interface`, Host port and
+Resets of one domain), and its new layout brought one fault of the flow. Each row is a fault or hazard and the test
+or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A host read is pending when core_rst_n is asserted. The host port keeps the request in req_level, so the core
+       performs the read once out of reset, and the next access takes its acknowledge and returns the dropped read's
+       data, or is acknowledged without its own write being performed.
+     - serious
+     - req_level falls while core_up is low, and no request starts then. A request that was up before the reset
+       starts nothing until host_req falls, and one raised during the reset starts once the core is up.
+     - host port bench, core reset swept 0 to 150 ns into reads and writes with the next access raised in the reset,
+       in the first cycle after it or held (2,196 cases); ``make unit-test`` (a copy that keeps the request must fail)
+   * - K2
+     - After a core reset the records of channels that are not visited carry signal type 0. ch_type, the engine's copy
+       of each row 9 type, is cleared by the reset, while the context RAM keeps row 9.
+     - minor
+     - ch_type has no reset.
+     - engine bench (stale and uncommitted channels after a core reset, types 1 to 3); ``make unit-test`` (a copy
+       whose reset clears the types must fail)
+   * - K3
+     - A host write of row 9 is cut by a core reset between its grant and the RAM's edge. A ch_type that takes the
+       new type at the grant keeps it while the RAM keeps the old row.
+     - minor
+     - ch_type takes a host write in the cycle that the RAM takes the row, so a cut write leaves both unchanged.
+     - engine bench (core reset at 24 points around the grant, ch_type compared with the RAM's row); ``make
+       unit-test`` (a copy that takes the type a cycle early must fail)
+   * - K4
+     - host_clk first samples a request less than a cycle before the core reset. The request may be served once the
+       core is up, or dropped.
+     - minor
+     - No change. The interface counts such a request as raised during the reset, so either outcome is allowed.
+     - host port bench, which accepts either (96 of the 2,196 cases served)
+   * - K5
+     - A request held high through a host reset is taken as a new access when the reset ends.
+     - minor
+     - No change. The interface states it, and the host lowers host_req before it retries after any reset.
+     - host port bench (a request held through a host reset must be acknowledged, and its access is done at most
+       twice)
+   * - K6
+     - Placement's fanout repair grows a tree of 41 buffers and inverters behind the tie that feeds 234 constant bits
+       of the multiplier's pipeline. The timer holds tie nets at their values and checks no slew on them. After
+       routing two of the tree's nets slew at 0.67 and 0.83 ns, over the 0.6375 ns bound, and the ECO stage's
+       constant net check stops the flow.
+     - blocking
+     - Placement removes every buffer and inverter behind a tie and gives each group of at most 16 loads a tie cell
+       of its own, with the value that the tree's inversions gave it.
+     - constant net check at the ECO stage of every build (``make constant-nets`` alone)
 
 Notes
 -----

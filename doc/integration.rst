@@ -2,10 +2,11 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``trk`` in the SoC. The block is one flat hard macro with its own grid on
-met1, met4 and met5, and its signals stay on met1 to met4. The sign-off command passes on run 48 (release 1.5, the SRAM
-test bypass on release 1.4's layout) in the functional, shift and capture modes, every clock meets its insertion and
-skew targets, and the block draws 74.31 mW on the workload at ss_100C_1v60. The layout still misses its cell count
-target (see the open items below). Release 1.5 has the same pins, LEF and scan definition as release 1.4.
+met1, met4 and met5, and its signals stay on met1 to met4. Release 1.6 is a single layout whose SRAM wrappers contain
+the test bypass, built by the flow's own synthesis, placement and routing. Its sign-off, run 50, ended in
+SIGNOFF PASS with 29 checks in the functional, shift and capture modes, and the block draws 74.24 mW on the
+workload at ss_100C_1v60. The layout still misses its cell count target, and 465 cells in front of the SRAM macro
+pins reach no flop in capture (see the open items below). The generated tables name the run that they were written from.
 
 .. include:: integration_tables.rst
    :end-before: .. begin pins
@@ -63,8 +64,8 @@ Clocks
 ------
 
 - core_clk is shared with the navigation processor, whose tree is 3.5 ns. The block's tree is built so that the
-  result-stream registers see core_clk 3.0 to 3.5 ns after the pin (3.126 to 3.187 ns at ss_100C_1v60 in run 48), which
-  the own clock check holds.
+  result-stream registers see core_clk 3.0 to 3.5 ns after the pin, which the own clock check holds
+  (3.188 to 3.211 ns in run 50).
 - The four functional clocks are asynchronous to each other and to the block's crossings, which are bounded by
   set_max_delay in the constraints. Do not add clock groups at the SoC level that remove those bounds.
 - In shift mode scan_clk replaces all four functional clocks at their roots, so it reaches every flop and latch of the
@@ -188,6 +189,10 @@ Each domain has its own reset pin, asserted asynchronously and released synchron
 least 250 ns. A reset of one domain alone leaves the others running, as :doc:`interface` specifies. The SoC may reset a
 lane while its front end restarts without touching the core.
 
+A host access that is pending when the core reset is asserted is dropped without an acknowledge. The host's driver
+must lower host_req and start the access again, because a request held through a core reset starts nothing
+(:doc:`interface`, Host port).
+
 Scan test
 ---------
 
@@ -222,7 +227,7 @@ clock pins (core_clk, l1_clk, l5_clk, host_clk) are held low from the first step
    * - Load
      - 1
      - 1
-     - 1,075 pulses
+     - one pulse for each flop of the longest chain
      - high
      - Each chain shifts from scan_in to scan_out on the rising edge. The lockup latches add no cycle.
    * - Capture
@@ -236,7 +241,7 @@ clock pins (core_clk, l1_clk, l5_clk, host_clk) are held low from the first step
    * - Unload
      - 1
      - 1
-     - 1,075 pulses
+     - as load
      - high
      - As load. The next pattern's load overlaps the unload.
    * - Leave test
@@ -278,12 +283,12 @@ of zero. It leaves untimed the SRAM pins, since no clock reaches a deselected ma
 synchronizer, which scan_mode holds inactive. The kit's scan flops check D and SCD whatever SCE holds, so the timer
 checks the same pins in shift and capture, and the two modes' slack is the same.
 
-On release 1.4 the SRAM read ports hold their last word in test, so the flops that take read data through logic
-within one cycle capture a value that the pattern does not control. They are listed under SRAM observability in
-:doc:`plan`, and the logic in front of each macro's pins is neither observed nor controlled by a capture. Release 1.5
-bypasses the macros in scan mode: each wrapper's read data is then its write data with its selects and address added
-in (:doc:`plan`, SRAM test bypass), so every flop takes a known value, and a pattern on release 1.5 needs no mask. The
-pattern generator must model the bypass as that combinational function of the wrapper's inputs.
+The SRAM read ports hold their last word in test, so each wrapper bypasses its macro in scan mode. Its read data is
+then its write data with its selects and address added in (:doc:`plan`, SRAM test bypass), so every flop takes a known
+value in capture and no pattern needs a mask. The pattern generator must model the bypass as that combinational
+function of the wrapper's inputs. Release 1.4 has no bypass, and a pattern on it must mask the 352 flops that load
+SRAM read data (:doc:`plan`, SRAM observability). The chains of release 1.6 are stitched on its own placement, so
+patterns must be built from its own ``trk.scandef``.
 
 The hand-off gives the chains in ``trk.scandef``, a DEF 5.8 file that holds only a SCANCHAINS section. It is written
 from the placement in which the chains were stitched, with every instance named as in the COMPONENTS of the routed
@@ -310,8 +315,8 @@ figures, with positions counted over the chain's flops from 0 at scan_in:
 ``make scan-def-check`` traces every chain back from scan_out[n] in the routed netlist and compares it with the file,
 and the hand-off repeats this on its own netlist.
 
-A flush of every chain and a capture cycle are simulated on the routed netlist (``make checks``). No test patterns
-have been generated for the block.
+A flush of every chain and a capture cycle are simulated on the routed netlist (``make checks``), and the capture
+leaves no flop unknown. No test patterns have been generated for the block.
 
 SRAM timing
 -----------
@@ -366,15 +371,18 @@ Every figure that passes through a macro, in these notes and in the hand-off tim
 Open items
 ----------
 
-- The layout holds 59,898 standard cells (release 1.4's 58,962, the bypass's 920 and the router's 16 antenna diodes)
-  against release 1.1's target of 52,000 and the requirements' about 38,000 (run 48). The die is fixed at the frozen
-  outline. - No register is clock gated, so every flop takes every edge of its clock (``doc/plan.rst``, Power). - No
-  test patterns are delivered, and the capture simulation runs at zero delay. On release 1.5 no flop needs a mask; on
-  release 1.4 a pattern must mask the 352 flops that load SRAM read data. The bypass observes the logic in front of
-  the macros, not the macros' arrays. - The loop gains that the testbench uses lose lock on some L5 channels across 10
-  s gaps in the model itself, so tracking quality across gaps is not yet shown. - The NavIC L1 generator's feedback
-  and initial conditions are checked against published balance properties and an independent transcription, not
-  against first chips from the ICD.
+- The layout holds 61,232 standard cells against release 1.1's target of 52,000 and the requirements' about 38,000
+  (run 50). The die is fixed at the frozen outline.
+- 465 cells in front of the SRAM macro pins reach no flop in capture (run 50): buffers and inverters between the point
+  where a wrapper's bypass reads a write data or address bit and the macro pin. They are tested only through the
+  macros.
+- No register is clock gated, so every flop takes every edge of its clock (:doc:`plan`, Power).
+- No test patterns are delivered, and the capture simulation runs at zero delay. The SRAM test bypass observes the
+  logic in front of the macros, not the macros' arrays.
+- The loop gains that the testbench uses lose lock on some L5 channels across 10 s gaps in the model itself, so
+  tracking quality across gaps is not yet shown.
+- The NavIC L1 generator's feedback and initial conditions are checked against published balance properties and an
+  independent transcription, not against first chips from the ICD.
 
 Views
 -----

@@ -9,9 +9,8 @@ logic. Each visit extrapolates the channel's carrier and code across the time si
 seconds of RF-off gap, and closes its loops over that irregular interval. Results go to the navigation processor as a
 32-bit valid/ready stream, and the host programs the block through a request/acknowledge register port.
 
-The block is one flat level in sky130hd at 81.84 MHz, with nine SRAM macros and about 59,000 standard cells at TAPS 6
-(see Size). Ports, registers and records are specified in :doc:`interface`. The review of this plan is kept in
-:doc:`design_review`.
+The block is one flat level in sky130hd at 81.84 MHz, with nine SRAM macros, built at TAPS 6 (see Size). Ports,
+registers and records are specified in :doc:`interface`. The review of this plan is kept in :doc:`design_review`.
 
 Clocks, resets and modes
 ------------------------
@@ -383,7 +382,7 @@ Memories
 Capture and rotation never overlap, so the rings use port 0 for both writes and reads, and their port 1 is unused,
 with its clock tied low and its select off. The context RAMs read on port 1 and write back on port 0, and the switch
 also reads on port 0 when no write is due. Each macro sits behind a wrapper (``sram_512x32``, ``sram_256x32``) that
-deselects it in scan mode and gates its clock (Power).
+gates its clock (Power). In scan mode the wrapper deselects the macro and bypasses it (Test).
 
 The macros have a typical-corner Liberty only. The cells' own delays grow about 2.0 times from tt to ss and shrink to
 about 0.64 from tt to ff, so the constraints derate the macros by 2.0 late at the slow corner and 0.64 early at the fast
@@ -397,13 +396,12 @@ The first estimate was about 38,000 cells. At TAPS 6, the smallest setting, synt
 layout of release 1.2 holds 59,386 standard cells, taps and fill aside (run 25, ``make cell-classes``), against 64,388
 in release 1.1 (run 21). The context engine, with its shared multiplier, divider and CORDIC, is two fifths of the
 logic, and the code generators and the correlator each about a seventh. Release 1.3 synthesizes to 46,335 cells, the
-112 more being the SRAM clock gates and their selects, and its layout holds 59,177 (run 33), since the clock tree
-stage no longer repairs paths that meet their margin and scan_en's tree holds 375 buffers instead of 761 (runs 29 to
-31). Release 1.4's layout holds 58,962 (run 39): the core tree lost 155 cells once its stray registers were moved
-(run 37), and the capture pass adds 2 hold buffers, counted as a class of their own. Release 1.5's SRAM test bypass
-adds 920 cells as an ECO on that layout (run 48): 520 from the patched synthesis, 9 write-enable inverters, 266 data
-and address taps and 125 repair buffers, as the frozen comparison counts them. The router adds 16 antenna
-diodes, so the layout holds 59,898.
+112 more being the SRAM clock gates and their selects, and its layout holds 59,177 (run 33), since the clock tree stage
+no longer repairs paths that meet their margin and scan_en's tree holds 375 buffers instead of 761 (runs 29 to 31).
+Release 1.4's layout holds 58,962 (run 39): the core tree lost 155 cells once its stray registers were moved (run 37),
+and the capture pass adds 2 hold buffers, counted as a class of their own. Release 1.5 added the SRAM test bypass to
+that layout as an ECO of 920 cells, 59,898 in all (run 48). Release 1.6, with the bypass in its RTL and the core reset
+fixes, synthesizes to 46,870 cells, and its layout holds 61,232 (run 50).
 
 .. list-table:: Cells by unit and by layout step (runs 21 and 25)
    :header-rows: 1
@@ -484,6 +482,12 @@ limits, most of them longer than 150 um and two thirds of them driven by size-1 
 1.2's floorplan a placement that is not timing driven left 57,198 cells after placement, 986 fewer than the committed
 one, after buffering 4,157 such nets (run 23's F, not taken further). The target stays open with the measured figure
 in the README.
+
+The same fanout limit grows buffer trees behind tie cells. The timer holds a tie's nets at their value and checks no
+slew on them, and one such tree behind the multiplier's constant pipeline bits slewed at 0.83 ns after routing, over
+the 0.6375 ns bound of the constant net check at the ECO stage. Placement therefore removes every buffer and inverter
+behind a tie and gives each group of at most 16 loads a tie cell of its own at the group's centre, with the value
+that the tree's inversions gave it.
 
 Floorplan
 ---------
@@ -764,13 +768,16 @@ Test
 Scan uses mux flops in eight chains of at most 1,600 flops, with lengths within 10%, stitched by placement. A chain
 crosses from one clock tree to another only through a lockup latch, and none ends on a synchronizer's first stage. The
 only clock gates are the SRAMs', whose test enables are tied low, since scan_mode deselects the macros in both scan
-modes. A scan shift simulation flushes every chain, a capture simulation checks one capture cycle of every flop, and a
-four-state simulation shows no control output unknown after reset.
+modes. A scan shift simulation flushes every chain, a capture simulation checks one capture cycle of every flop and
+allows no flop to be unknown (see SRAM observability), and a four-state simulation shows no control output unknown
+after reset.
 
-scan_en drives all 8,597 scan enable pins. Placement's repair grew it as chains of buffers along long wires, 761 cells
-with 8 to 15 loads each (run 30), so the clock tree stage rebuilds it from the pins up: clusters by location of at most
-24 pins, each driven by a buf_8 at its middle, and clusters of 24 of those under buf_16s, 375 buffers in three levels,
-to which the repair of the test control trees adds some 100 on the longest nets (run 31).
+scan_en drives every scan enable pin. Placement's repair grew it as chains of buffers along long wires, 761 cells
+with 8 to 15 loads each (run 30), so the clock tree stage rebuilds it from the pins up. It first removes every buffer
+and inverter that repair put on scan_en, clock buffers and inverters included, since repair can pick either. The new
+tree has clusters by location of at most 24 pins, each driven by a buf_8 at its middle, and clusters of 24 of those
+under buf_16s, 375 buffers in three levels, to which the repair of the test control trees adds some 100 on the
+longest nets (run 31).
 
 Capture cycle
 ~~~~~~~~~~~~~
@@ -821,12 +828,12 @@ capture scenes were defined only once the other repair was done, after the stage
 were timed without wires. They read scan_clk 0.35 ns early at ff_n40C_1v95, and the pass added 147 buffers that
 shift's own repair did not need.
 
-The flow's hold repair reads its own extraction, not sign-off's. At ff_n40C_1v95, on release 1.4's layout against
-run 41's sign-off parasitics (``make hold-correlation``), sign-off reads the lane write pointers into their core
-synchronizers 17 to 22 ps worse than the flow's corner extraction and 25 to 30 ps worse than the repair's, since the
-capturing core leaf arrives 28 ps later with sign-off's wires while the L1 leaf and the data move 10 to 11 ps. The
-read pointers out of the core read 9 to 12 ps better. In func the ten worst endpoints (resets and stage registers)
-differ by 1 to 9 ps, and shift equals capture row for row:
+The flow's hold repair reads its own extraction, not sign-off's, and ``make hold-correlation`` compares the two at
+ff_n40C_1v95. On release 1.4's layout against run 41's sign-off parasitics, sign-off reads the lane write pointers into
+their core synchronizers 17 to 22 ps worse than the flow's corner extraction and 25 to 30 ps worse than the repair's,
+since the capturing core leaf arrives 28 ps later with sign-off's wires while the L1 leaf and the data move 10 to 11
+ps. The read pointers out of the core read 9 to 12 ps better. In func the ten worst endpoints (resets and stage
+registers) differ by 1 to 9 ps, and shift equals capture row for row:
 
 .. list-table::
    :header-rows: 1
@@ -847,20 +854,17 @@ differ by 1 to 9 ps, and shift equals capture row for row:
      - 0.107 ns
      - 0.114 ns
 
-The repair's 0.1 ns aim therefore leaves about 0.07 ns at sign-off on a Gray bit. The bypass's ECO stage repairs
-slew and capacitance only, on placement and global-route estimates, and makes no timing repair, so it reads no
-parasitics of sign-off's. Its timing is judged by sign-off alone. On release 1.5's layout (run 48, ``make
-bypass-hold-correlation``) the same endpoints lead each mode with the same figures to 0.1 ps: sign-off less the flow's
-extraction at most -8.6 ps in func and -21.5 ps in shift and capture.
+The repair's 0.1 ns aim therefore leaves about 0.07 ns at sign-off on a Gray bit. Release 1.5's layout (run 48) gave
+the same endpoints with the same figures to 0.1 ps, with sign-off less the flow's extraction at most -8.6 ps in func
+and -21.5 ps in shift and capture.
 
 SRAM observability
 ~~~~~~~~~~~~~~~~~~
 
-In test the SRAMs are deselected and their read ports hold the last word read, which is unknown after power-up. A
-capture therefore loads an uncontrolled value into every flop whose input depends on a read port within one cycle,
-and the logic in front of the macros' pins reaches no flop at all. The capture simulation finds these flops by
-evaluating the synthesized netlist with the read ports unknown. There are 352 of them, and each is unknown after a
-capture whenever the pattern sets its load enable (run 33's netlist, and run 39's in the same registers):
+In test the SRAMs are deselected and their read ports hold the last word read, which is unknown after power-up. Without
+a bypass, a capture would load an uncontrolled value into every flop whose input depends on a read port within one
+cycle, and the logic in front of the macros' pins would reach no flop at all. There are 352 such flops (run 33's
+netlist, and run 39's in the same registers):
 
 .. list-table::
    :header-rows: 1
@@ -881,14 +885,21 @@ capture whenever the pattern sets its load enable (run 33's netlist, and run 39'
      - 64
      - context RAMs, port 1
 
-In release 1.4 a pattern must mask these flops at the unload that follows its capture. Release 1.5 removes the mask
-with a bypass in each wrapper.
+Each wrapper therefore bypasses its macro in scan mode (next section), so that every one of these flops takes a
+known value. Two checks in ``make checks`` hold this on the routed netlist:
+
+- the capture simulation evaluates the synthesized netlist with the read ports unknown, and fails if any flop is
+  unknown after a capture;
+- ``make observability`` lists the cells whose output reaches no flop and no output port in capture, by class, and
+  fails if any of them stands in front of a macro's pins.
+
+Release 1.4 has no bypass, so a pattern on it must mask these flops at the unload that follows its capture.
 
 SRAM test bypass
 ~~~~~~~~~~~~~~~~
 
 With scan_mode high each wrapper's read data is a function of that wrapper's own port inputs in the same cycle, and
-with scan_mode low it is the macro's, exactly as in release 1.4:
+with scan_mode low it is the macro's:
 
 .. list-table::
    :header-rows: 1
@@ -905,54 +916,25 @@ with scan_mode low it is the macro's, exactly as in release 1.4:
 Each input bit reaches one read-data bit through a single exclusive OR, so a fault on it shows in a flop whatever the
 other bits hold, and the write data sets each read-data bit to either value. Port 1 of the context RAMs has no data
 input, so it reads the write data turned by half a word, and its select and address go into bits that port 0 does not
-use for its own. The change is ``eco/sram_bypass.patch`` on the two wrappers.
+use for its own.
 
 The estimate was one 2-input mux and at most one XOR for each read-data bit: 352 muxes, 11 XORs in each 512 x 32
-wrapper and 19 in each 256 x 32, 453 cells and a few buffers for scan_mode. Synthesis of the patched RTL gives 520,
-since it maps the mux to an a22o_1 with scan_mode and its complement, adds an inverter and a clkbuf_16 or buf_12 per
-wrapper for those two nets, and folds chip select and write enable into the XORs with some and2, nand2 and a21o gates.
+wrapper and 19 in each 256 x 32, 453 cells and a few buffers for scan_mode. Release 1.5's synthesis gave 520, since it
+maps the mux to an a22o_1 with scan_mode and its complement, adds an inverter and a clkbuf_16 or buf_12 per wrapper for
+those two nets, and folds chip select and write enable into the XORs with some and2, nand2 and a21o gates.
 
 The mux sits on the half-cycle read path from the macro's dout pins to the read-data flops, which had 2.160 ns of setup
-slack at ss_100C_1v60 in run 39. An a22o_1 costs about 0.4 ns there, and a cell that legalizing moves 200 um from its
-pin about 0.2 ns more in wire, so about 1.5 ns should remain. The other inputs of each cell (the write data, the
-address and the selects) come from core_clk flops a full cycle earlier and are timed only in shift and capture, where
-scan_clk runs at 40 ns. scan_mode is held by case analysis in every mode, so its new loads are judged for slew and
-capacitance alone. In func and shift the bypass adds load to the write data and address nets, which feed the macro's
-pins with 0.75 ns of slew allowed.
+slack at ss_100C_1v60 without it (run 39). An a22o_1 costs about 0.4 ns there, so about 1.7 ns should remain with the
+cell beside its pin. Release 1.5's ECO kept 1.581 ns (run 48), and release 1.6 keeps
+1.207 ns (run 50). The other inputs of each cell (the
+write data, the address and the selects) come from core_clk flops a full cycle earlier and are timed only in shift and
+capture, where scan_clk runs at 40 ns. scan_mode is held by case analysis in every mode, so its loads are judged for
+slew and capacitance alone. The bypass adds load to the write data and address nets, which feed the macro's pins with
+0.75 ns of slew allowed.
 
-The new cells go beside each macro's dout pins. The ECO stage starts each cell that reads a dout pin just outside the
-macro's 20 um halo at that pin, and the others at the mean of the new cells that they drive, and legalizes them with
-every release 1.4 cell locked, so only new cells move.
-
-The cones' inputs are the wrapper's input nets, which release 1.4 sized for the macro's pins alone. Some select gates
-stand 1,200 um from their macro, a nor3_1 drives one write enable, and the dout pins allow 28 fF. The stage therefore
-repairs every net that the ECO touched for slew and capacitance, with release 1.4's cells and every untouched net
-held, once on placement estimates and once on the global routes. The write enable is read at web0's net through an
-inv_1 beside its driver, so that the last inverter into web0 is observed too. Each data and address bit is read on the
-net at its macro pin, and that net keeps its wires and is held through every repair, since a repair buffer that took
-the pin alone would reach no flop in capture (run 46 left 25 such buffers). Where a new load lies more than 150 um
-from the pin once legalized, or the pin's slew on placement estimates would pass 0.5 ns with the loads on its net, a
-buf_4 beside the pin reads the bit for them; the held net then gains one pin and a few microns of wire. Sign-off read
-these pins' slew between 0.72 and 1.36 times the placement estimate in a trial, so 0.5 ns keeps the 0.75 ns limit. The lane fence stands one row above L1
-bank 0's dout edge, so the new cells that start below it in its columns join it.
-
-The ECO itself (``eco/``) leaves release 1.4's RTL, scripts and database as they are. ``make`` applies the patch to a
-copy of ``rtl/`` and synthesizes it with release 1.4's script and settings. ``eco/bypass_cells.py`` takes from that
-netlist the fan-in cones of every wrapper's read-data outputs, back to the wrapper's inputs and the macro's dout pins.
-The cones are the new cells, since in release 1.4 the outputs were the macro's pins. Gate and net names differ between
-the two syntheses, so each input at a cone's edge is found in the routed database through a pin of release 1.4's
-wrapper that it reaches (the macro's first), and where the layout's repair replaced the write enable's inverter, through
-the inverter that now drives the macro's ``web0``. ``eco/bypass_stage.tcl`` then, on release 1.4's finished
-database:
-
-- removes the fill and locks every cell;
-- moves each dout pin that a cone reads to a new net, creates the cells and nets, and drives the old read-data nets
-  from the cones;
-- places and legalizes the new cells and repairs the touched nets;
-- removes the wires of every net whose pins changed and routes those nets again, incrementally, then repairs the new
-  nets once more on the global routes and routes again what that repair touched;
-- stops if the antenna check lists a pin, places the fill again and saves the database.
-
-Release 1.4 has no spare cells, so the ECO adds cells on free sites and routes on every layer. It is not a metal-only
-change.
-
+The bypass is part of the wrappers' RTL, so synthesis, placement and repair build it with the rest of the design. The
+flow holds no macro pin net and places no buffer of its own for the bypass, and the bypass's nets are repaired like any
+other. The repair is therefore free to put a buffer between a data or address net and its macro pin alone, which no
+flop would observe in capture, and the observability check fails the layout if it does. In run 50 it failed with
+465 such cells, most of them on the write data that several ring macros share. The ECO that built release
+1.5's bypass on release 1.4's routed database is kept under ``eco/`` and is not part of the build.
