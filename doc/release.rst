@@ -1,6 +1,146 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 of ``trk`` is a new layout, built by ``make signoff SIGNOFF_ARGS=--record THREADS=6`` from a clean clone
+of 4bc7dfa (run 50). Its RTL fixes two faults around a reset of the core domain and holds the SRAM test bypass of
+release 1.5 in the wrappers themselves, so the flow's own synthesis, placement and repair build it and no ECO is
+needed. Run 50 ended in SIGNOFF PASS with 29 checks and the lock compared, and every own check passed but the cell
+count (61,232 against 52,000) and observability (465 cells in front of the macro pins reach no flop in capture, where
+release 1.5 left none). The release run on run 50's build, run 51, from a clone inside the project's folder,
+ended in SIGNOFF PASS with 30 checks, the lock and the record compared and the release flag set.
+
+What changed from 1.5, and why:
+
+- A host access pending when the core domain goes into reset was kept in the host port's request level, so the
+  core performed it once out of reset and the next access took its acknowledge, with the dropped read's data or
+  without its own write performed. The request level now falls while the core is down, and a request that was up
+  before the reset starts nothing until host_req falls (:doc:`interface`, Host port). The host port bench sweeps
+  the reset through reads and writes (2,196 cases).
+- Records of channels that are not visited took their signal type from a copy of row 9 that the core reset cleared,
+  while the context RAM keeps row 9. The copy now has no reset and takes a host write in the cycle that the RAM takes
+  the row. The engine bench checks the types after a core reset and a row 9 write cut by one at 24 points.
+- ``make unit-test`` shows both benches failing on copies of the RTL with each fault.
+- The SRAM test bypass is part of ``rtl/sram_256x32.v`` and ``rtl/sram_512x32.v``, from release 1.5's patch
+  unchanged. The capture simulation in ``make checks`` allows no unknown flop, and ``make observability`` runs on the
+  routed netlist. Release 1.5's ECO (``eco/``, ``eco/mk/``, ``signoff/trk_bypass.toml``) stays in the tree outside
+  the build and CI and runs at 1b1a665.
+- Placement replaces every buffer tree that the fanout limit grows behind a tie cell with tie cells beside groups of
+  at most 16 loads, since one such tree slewed at 0.83 ns after routing and stopped the ECO stage's constant net
+  check, and the clock tree stage's scan enable walk takes clock buffers and inverters too.
+- The interface and the plan settle the generator start state of every signal, the failed captures of an L1 reset on
+  both lanes, the epoch count's meaning, misses and wrap, and several collisions and reset values that they had
+  left open.
+
+Before and after (``runs/50_release_1_6_signoff.rst`` has the full table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (run 48)
+     - Release 1.6 (run 50)
+   * - Flops masked in capture
+     - none
+     - none
+   * - Cells in front of the macro pins that reach no flop in capture
+     - none
+     - 465
+   * - Read path out of the macros, setup at ss_100C_1v60 (ns)
+     - 1.581
+     - 1.207
+   * - Setup, hold (ns)
+     - +0.679, +0.088
+     - +0.761, +0.107
+   * - Power on the workload, ss (mW)
+     - 74.31
+     - 74.24
+   * - core_clk, func, ss (ns)
+     - 2.919 to 3.289, skew 0.370
+     - 2.947 to 3.406, skew 0.458
+   * - Result-stream registers (ns)
+     - 3.126 to 3.187
+     - 3.188 to 3.211
+   * - scan_clk over four trees, shift and capture, ss (ns)
+     - 2.392 to 2.645, skew 0.253
+     - 2.456 to 2.867, skew 0.411
+   * - Standard cells in the layout, taps and fill aside
+     - 59,898
+     - 61,232
+
+Deliverables
+~~~~~~~~~~~~
+
+``make handoff HANDOFF_RUN="run 50"``, packed from run 50's build in its clean clone, checked the files: the LEF matched
+the GDS on all 147 pins (343 shapes), the timing models matched flat timing within 20 ps or 5%, each of the nine
+hand-off SDCs (three modes, three corners) gave the same worst setup and hold slack, overall and by port, as the
+committed constraints, to 0.0 ps, and ``trk.scandef`` matched the hand-off netlist on all eight chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256 (first 16 digits)
+   * - ``trk.gds``
+     - 148,458,922
+     - 10a0681b4b2f4276
+   * - ``trk.lef``
+     - 80,626
+     - 51b1f6bea30ee504
+   * - ``trk.v``
+     - 13,721,742
+     - 236294e4691ee732
+   * - ``trk.def``
+     - 123,526,442
+     - 5deaac37cee5b5f7
+   * - ``trk.odb``
+     - 256,256,090
+     - 5ba53571a7db7dcf
+   * - ``trk.scandef``
+     - 535,120
+     - 1350c917370c07dc
+   * - ``trk__ss_100C_1v60.lib``
+     - 329,786
+     - 4b4ef06f4185786b
+   * - ``trk__tt_025C_1v80.lib``
+     - 366,365
+     - a0381a55aff7a708
+   * - ``trk__ff_n40C_1v95.lib``
+     - 376,803
+     - 6657902024021403
+   * - ``trk.ss_100C_1v60.spef``
+     - 108,367,812
+     - 6f9854feb0eb35f4
+   * - ``trk.tt_025C_1v80.spef``
+     - 106,975,825
+     - 37a4951a1d3058c4
+   * - ``trk.ff_n40C_1v95.spef``
+     - 105,883,928
+     - a8be3270b435f2fe
+   * - ``trk.func.ss_100C_1v60.sdc``, ``trk.func.tt_025C_1v80.sdc``, ``trk.func.ff_n40C_1v95.sdc``
+     - 7,193, 7,208 and 7,178
+     - 90cb784bb8729db8, 716cfe1f195cf8db, 350b456fc1e7f907
+   * - ``trk.shift.ss_100C_1v60.sdc``, ``trk.shift.tt_025C_1v80.sdc``, ``trk.shift.ff_n40C_1v95.sdc``
+     - 2,286, 2,341 and 2,287
+     - 8a69e49f673404c8, b0ac62301bb6bd4f, 4c484241e8a82339
+   * - ``trk.capture.ss_100C_1v60.sdc``, ``trk.capture.tt_025C_1v80.sdc``, ``trk.capture.ff_n40C_1v95.sdc``
+     - 2,587, 2,642 and 2,588
+     - c72b4961ef42e585, 6d96828a63d612d0, d7a5994d62ef829b
+
+Open items
+~~~~~~~~~~
+
+- The cell count, 61,232 against 52,000 and the requirements' about 38,000.
+- 465 cells in front of the macro pins reach no flop in capture. They are buffers and inverters on branches of the
+  write data and address fanout that reach a macro pin alone, and holding those nets through placement and repair
+  left the ring write data nets, each across five macros, at up to 4.62 ns of slew.
+- The LEF and the scan definition differ from release 1.5's, since the layout is new, and the scan chains hold 8,605
+  flops, eight more than before.
+- ``make hold-correlation`` was not run on run 50's build.
+
 Release 1.5
 -----------
 

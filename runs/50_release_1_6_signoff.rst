@@ -147,6 +147,15 @@ The eight new flops are the host port's req_live and req_dropped and the engine'
 The read path out of the macros, through the bypass's a22o, keeps 1.207 ns of slack. The clock gate enables lost
 0.93 ns of setup against release 1.5 and keep 1.716 ns.
 
+Hand-off and generated documents
+--------------------------------
+
+``make gray-report timing-summary integration-tables pictures layout-picture REPORT_RUN="run 50"`` and ``make handoff
+HANDOFF_RUN="run 50"`` ran in the clean clone on this build, with nothing built again. The hand-off checks passed
+(LEF against GDS on 147 pins, Liberty within 20 ps or 5% of flat timing, the nine SDCs to 0.0 ps, the scan definition
+on eight chains). The generated documents read 4bc7dfa-dirty and the manifest 4bc7dfa with 7 uncommitted changes,
+since the clone held the new sign-off record and the documents written before it.
+
 Not run
 -------
 

@@ -50,3 +50,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 48_release_1_5_signoff,2026-12-22,dcffda2,sign-off (release 1.4 and bypass),0.679,0.000,0.088,23,0,658707,46964,"make signoff --record from a clean clone, empty HOME, six threads, 123 min: release 1.4 byte for byte run 41 (SIGNOFF PASS, 28 checks; cell count 58,962 fails as listed); bypass byte for byte run 47: SIGNOFF PASS, 29 checks, 920 cells added and 16 router diodes, none moved; every own check passes; lock not compared (clone outside the project folder); overflow is tracks over adjusted capacity on 19 gcell edges, all with free tracks"
 49_release_1_5_run,2026-12-22,3a4de4f,sign-off --release (bypass),0.679,0.000,0.088,23,0,658707,46964,"signoff run trk_bypass.toml --release on run 48's build from a clone in the project folder, empty HOME, 56 min: SIGNOFF PASS, 31 checks, lock compared, record 17 of 17, release flag set; figures equal to run 48's"
 50_release_1_6_signoff,2026-12-22,4bc7dfa,sign-off,0.761,0.000,0.107,2,0,669995,46870,"make signoff --record from a clean clone inside the project folder, empty HOME, six threads, 68 min: new layout of the RTL with the core reset fixes and the SRAM test bypass in the wrappers; SIGNOFF PASS, 29 checks, lock compared; 61,232 cells in the layout; own checks pass but the cell count and observability (465 cells in front of the macro pins unobserved in capture; release 1.5 none); capture with no flop unknown; read path out of the macros 1.207 ns; the route stage's global route ended 1 to 2 tracks over on 1 to 2 gcell edges, detailed routing 0 violations"
+51_release_1_6_run,2026-12-22,75ca886,sign-off --release,0.761,0.000,0.107,2,0,669995,46870,"signoff run trk.toml --release on run 50's build from a clone in the project folder, empty HOME, 62 min: SIGNOFF PASS, 30 checks, lock compared, record 17 of 17, release flag set; the rtl check rests 39 of 26,420 compare points on random cycles, as in run 50"
