@@ -177,9 +177,10 @@ Each unit has a short bench of its own under ``tb/unit/``, run against vectors f
 
 ``make unit`` runs every bench in ``tb/unit/`` on the RTL in the simulator in four states, and the engine bench a
 second time on the RAM wrapper with the kit's macro model. It prints one line per bench and takes about 12 s, and
-``make ci`` runs it. ``make unit-test`` gives the benches seven broken copies of the RTL, each of which must fail
+``make ci`` runs it. ``make unit-test`` gives the benches nine broken copies of the RTL, each of which must fail
 with its own message: gate enables taken a cycle late, ring port 1 clocked from port 0's gate, a context RAM port 1
-gate always enabled (the SRAM wrapper bench), the ring gates held shut (the ring bank bench, which compares in four
+gate always enabled, an inverted bypass select and a bypass word without chip select (the SRAM wrapper bench), the
+ring gates held shut (the ring bank bench, which compares in four
 states, so that unknown read data fails), a host request kept through a core reset (the host port bench), and the
 channel types cleared by a core reset or taken a cycle before the RAM takes row 9 (the engine bench).
 
