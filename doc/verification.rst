@@ -160,7 +160,7 @@ Each unit has a short bench of its own under ``tb/unit/``, run against vectors f
    * - sram_wrapper_tb
      - both SRAM wrappers on the kit's macro models: a read and a write on every port in the first cycle after 1 to
        500 idle cycles, each macro clock edge matched to its access, the rings' port 1 clock held low, and shift mode
-       with every select high
+       with every select high, and the bypass's read data in scan mode against the table in :doc:`plan`
    * - code_gen_tb
      - the window of each signal across code epochs, loads and slews, against ``model/codes.py``
    * - datapath_tb
@@ -302,5 +302,8 @@ Known gaps
   were served), which the bench accepts either way.
 - The engine bench pulses the engine's own reset for four cycles, not the block reset through its synchronizer, and
   only while the engine is idle. Its row 9 write sweep runs at zero delay and never asserts the reset on a clock edge.
+- The capture simulation's limit of no unknown flop was last seen to fail in run 48, on release 1.4's netlist, and no
+  broken-bypass case of the capture simulation runs on the synthesized layout (release 1.5's inverted-select case
+  found its cells by the ECO's names). The wrapper bench's broken copies in ``make unit-test`` cover the bypass logic.
 - Two mutants change nothing at the pins and are left: the divider's quotient and the CORDIC's running flag without
   reset. Every reader of either waits for a start that rewrites it.
