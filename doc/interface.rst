@@ -408,12 +408,13 @@ Resets of one domain
      - Clears the core: epoch count, captures, valid and positioned bits, registers, rotation and result stream
        (res_valid low). Both lane FIFOs are blocked and emptied, and the lanes drop words until the core runs again. The
        host port acknowledges nothing until the core is out of reset, and a pending access is dropped. Context RAM
-       contents and the channels' signal types are kept but no context is valid. A reset during a rotation can leave
-       rows 0 to 4 of the channel being written back partly updated, so rewrite a context, not only commit it, after
-       such a reset.
+       contents and the channels' signal types are kept but no context is valid.
    * - host_rst_n
      - Clears the host side of the port. A pending access gets no acknowledge, but one that has reached the core is
        performed. The core keeps every register and goes on.
+
+A core or lane reset during a rotation can leave rows 0 to 4 of the channel being written back partly updated, so
+rewrite a context, not only commit it, after such a reset.
 
 A reset must last at least 250 ns (four l1_clk cycles). After the release the block is ready in the cycle after the
 release reaches its synchronizer's output (two cycles of that domain's clock).
