@@ -32,7 +32,7 @@ SYNTH_KEY := $(call hash,$(RTL_FILES) constraints/func.sdc $(SYNTH_TOOL_FILES) <
 FLOORPLAN_KEY := $(call hash,flow/floorplan.tcl flow/settings.tcl $(LAYOUT_TOOL_FILES) <(echo $(SYNTH_KEY)))
 SCAN_KEY := $(call hash,flow/scan.tcl flow/settings.tcl <(echo $(FLOORPLAN_KEY)))
 PDN_KEY := $(call hash,flow/pdn.tcl flow/settings.tcl <(echo $(SCAN_KEY)))
-PLACE_KEY := $(call hash,flow/place.tcl flow/stitch.tcl flow/picture.tcl flow/settings.tcl <(echo $(PDN_KEY)))
+PLACE_KEY := $(call hash,flow/place.tcl flow/bypass.tcl flow/stitch.tcl flow/picture.tcl flow/settings.tcl <(echo $(PDN_KEY)))
 CTS_KEY := $(call hash,flow/cts.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc <(echo $(PLACE_KEY)))
 ROUTE_KEY := $(call hash,flow/route.tcl flow/settings.tcl <(echo $(CTS_KEY)))
 ECO_KEY := $(call hash,flow/eco.tcl flow/antenna_check.tcl flow/constant_nets.tcl flow/settings.tcl <(echo $(ROUTE_KEY)))
@@ -217,7 +217,7 @@ SCAN_NETLIST ?= $(BUILD)/$(SCAN_STAGE)/$(TOP).v
 own_timing = CHECK_DB=$(CHECK_DB) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SPEF=$(CHECK_SPEF_$(3)) $(5) $(call run_timer,$(1),$(4))
 show_timing = sed -n '/^database /,$$p' $(1) | grep -v '^\['; grep -q -E '^[A-Z]+ (PASS|FAIL|NOT MEASURED)' $(1) || tail -5 $(1)
 
-checks: scan-flush reset-x clock-trees gray cell-count gating gating-timing
+checks: scan-flush reset-x clock-trees gray cell-count cell-count-bound gating gating-timing
 checks-test: scan-flush-test reset-x-test clock-trees-test gray-test cell-count-test gating-test gating-timing-test
 
 scan-flush: $(SCAN_STAGE)

@@ -7,7 +7,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 run_hook place
 
+# SRAM TEST BYPASS
+source flow/bypass.tcl
+bypass_record
+
 # GLOBAL PLACEMENT
+# Placement and its setup repair give the slack beyond their target for area; the later stages' repairs take none.
+set_opt_config -spend_slack 1
 global_placement -density $place_density -random_seed $place_seed -timing_driven
 
 # SCAN CHAINS
@@ -19,6 +25,7 @@ estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup
+set_opt_config -spend_slack 0
 
 # TIE TREES
 # The fanout limit also grows buffer trees behind tie cells, and the timer never checks their slews because it holds
@@ -89,6 +96,9 @@ foreach tie [lmap item $ties { lindex $item 0 }] {
     }
 }
 puts "place: $tree_cells buffers and inverters behind tie cells replaced by $tie_count tie cells"
+
+# BYPASS INPUTS
+bypass_attach $bypass_reach
 
 # DETAILED PLACEMENT
 # conb_1 beside some cells breaks the npc.2 rule, so it keeps a site free on either side.

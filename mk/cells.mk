@@ -1,5 +1,5 @@
 # CELL CLASSES
-.PHONY: cell-classes cell-classes-test cell-count cell-count-test
+.PHONY: cell-classes cell-classes-test cell-count cell-count-test cell-count-bound
 CELL_OUT ?= $(BUILD)/reports
 CELL_CLASSES ?= $(CELL_OUT)/cell_classes.rst
 CELL_DB ?= $(BUILD)/finish/$(TOP).odb
@@ -39,3 +39,15 @@ cell-count-test: finish
 	grep -q '^CELL COUNT FAIL: [0-9]* standard cells in the layout, taps and fill aside, over the limit of 1000$$' \
 	    $(CELL_OUT)/cell_count_low.log
 	@echo "cell-count-test: the low limit was caught"
+
+# LAYOUT CELL BOUND
+# The 52,000 target is missed, so the layout is also held to its best routed figure with the SRAM test bypass:
+# release 1.5's 59,898 standard cells (run 48), plus the 32 cells that the core reset fixes add in synthesis (the top
+# level, which holds the host port, synthesizes to 40 cells more with them and the context engine to 8 fewer).
+LAYOUT_CELL_BOUND = 59930
+
+cell-count-bound: finish
+	mkdir -p $(CELL_OUT)
+	$(call cell_classes,$(CELL_OUT)/cell_bound.rst,$(CELL_OUT)/cell_bound.log,,$(LAYOUT_CELL_BOUND)) \
+	    || { grep '^CELL COUNT\|^FAIL' $(CELL_OUT)/cell_bound.log; exit 1; }
+	grep '^CELL COUNT' $(CELL_OUT)/cell_bound.log

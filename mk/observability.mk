@@ -22,7 +22,7 @@ endef
 observability:
 	@$(observability_inputs)
 	mkdir -p $(OBSERVABILITY)
-	$(call observability_run,$(OBSERVABILITY_NETLIST),$(OBSERVABILITY)/layout.txt,--name "release 1.6"); \
+	$(call observability_run,$(OBSERVABILITY_NETLIST),$(OBSERVABILITY)/layout.txt,--name "release 1.7"); \
 	    status=$$?; cat $(OBSERVABILITY)/layout.txt; exit $$status
 
 # One context bank's bypass select tied low must fail, with more cells in front of that bank's macro than the

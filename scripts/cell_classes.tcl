@@ -85,6 +85,7 @@ set added_classes {
     hold        {{^hold\d+$}}
     capture_hold {{^capture_hold_(cts|route|eco)_\d+$}}
     antenna     {{^(antbuf|antload)\d+$}}
+    bypass_tap  {{^bypass_tap_(web0|(din0|addr0|addr1)_\d+)$}}
 }
 
 proc classify {name master_name is_block} {
@@ -198,6 +199,7 @@ lappend labels \
     capture_hold {Capture hold buffers} \
     antenna {Antenna repeaters and load gates} \
     diode {Antenna diodes} \
+    bypass_tap {SRAM test bypass taps} \
     tie {Tie cells}
 set added_rows [lrange [dict keys $labels] [llength $logic_rows] end]
 
