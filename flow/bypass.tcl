@@ -11,7 +11,8 @@
 # own.
 
 set bypass_reach 200.0            ;# um from a macro pin within which a bypass input reads the pin's net itself
-set bypass_tap_buffer sky130_fd_sc_hd__buf_2
+set bypass_slew 0.45              ;# ns on placement estimates: sign-off read such pins up to 1.36 times higher (run 47)
+set bypass_tap_buffer sky130_fd_sc_hd__buf_4
 set bypass_tap_inverter sky130_fd_sc_hd__inv_1
 
 # Data, address and write enable pins of the macros, with the nets that a tie drives left out.
@@ -172,13 +173,28 @@ proc bypass_tap {pin master_name} {
     return $net
 }
 
+# The worst slew on a net's pins on the present estimates.
+proc bypass_net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name==[[$iterm getMTerm] getName]"]
+        if {[llength $pin] != 1} {
+            error "bypass: no timing pin for [iterm_name $iterm]"
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
 # Joins the bypass inputs to the nets at the macro pins and holds those nets. An input of parity 0 within reach (um)
-# of its pin reads the pin's net. Where none is, a buffer beside the pin reads the net for the nearest input, and an
-# input of parity 1 reads the pin's net through an inverter beside the pin. Other inputs out of reach, such as those
-# of port 1's cells of a context RAM, which stand by the far edge, read the parity-true net of the pin's chain that
-# lies nearest to them, or the pin's buffer where the chain has no other such net; those nets are not held, so later
-# repairs may buffer them. Buffers and inverters that are left driving nothing are removed.
-proc bypass_attach {reach} {
+# of its pin reads the pin's net, and so does the nearest input of a pin that has none within reach, as long as the
+# pin's net then slews at most max_slew (ns) on placement estimates; where it would slew more, a buffer beside the pin
+# reads the net for that input. An input of parity 1 reads the pin's net through an inverter beside the pin. Other
+# inputs out of reach, such as those of port 1's cells of a context RAM, which stand by the far edge, read the
+# parity-true net of the pin's chain that lies nearest to them, or the pin's net or buffer where the chain has no other
+# such net; those nets are not held, so later repairs may buffer them. Buffers and inverters that are left driving
+# nothing are removed.
+proc bypass_attach {reach max_slew} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     foreach inst $::bypass_held {
@@ -195,32 +211,35 @@ proc bypass_attach {reach} {
         }
     }
     set on_pin 0
+    set far_on_pin 0
     set upstream 0
     set buffered 0
     set inverted 0
     set held_nets {}
+    set trials {}
     foreach record $::bypass_records {
         lassign $record pin loads
         set pin_net [$pin getNet]
         lassign [$pin getAvgXY] found px py
         set loads [lsort -real -index 2 [lmap load $loads { concat $load [bypass_distance [lindex $load 0] $px $py] }]]
-        set buffer_net NULL
         set observed 0
         set candidates [lrange [lsearch -all -inline -exact -index 1 [bypass_chain $pin_net] 0] 1 end]
+        set far {}
         foreach load $loads {
             lassign $load iterm parity distance
             if {$parity} {
                 $iterm connect [bypass_tap $pin $::bypass_tap_inverter]
                 incr inverted
                 set observed 1
-                continue
-            }
-            if {$distance <= $reach} {
+            } elseif {$distance <= $reach} {
                 $iterm connect $pin_net
                 incr on_pin
                 set observed 1
-                continue
+            } else {
+                lappend far $iterm
             }
+        }
+        foreach iterm $far {
             set best {}
             if {$observed} {
                 lassign [$iterm getAvgXY] found lx ly
@@ -238,21 +257,39 @@ proc bypass_attach {reach} {
                 incr upstream
                 continue
             }
-            if {$buffer_net eq "NULL"} {
-                set buffer_net [bypass_tap $pin $::bypass_tap_buffer]
-                incr buffered
-                set observed 1
-            }
-            $iterm connect $buffer_net
+            # The pin's net, to be judged once all inputs stand.
+            $iterm connect $pin_net
+            lappend trials [list $pin $iterm]
+            set observed 1
         }
         lappend held_nets $pin_net
     }
-    foreach net [lsort -unique $held_nets] {
-        $net setDoNotTouch 1
+
+    # Inputs on a pin's net from afar stay where the net slews within max_slew, and move to a buffer beside the pin
+    # where it would not.
+    estimate_parasitics -placement
+    set slow {}
+    foreach trial $trials {
+        lassign $trial pin iterm
+        if {[bypass_net_slew [$pin getNet]] > $max_slew} {
+            lappend slow $trial
+        } else {
+            incr far_on_pin
+        }
     }
-    puts "bypass: [llength $::bypass_records] macro pins: $on_pin bypass inputs read the pin's net, $buffered pins\
-        have a buffer and $inverted an inverter for their inputs, $upstream inputs read a net further up the pin's\
-        chain; [llength [lsort -unique $held_nets]] nets held"
+    set buffers [dict create]
+    foreach trial $slow {
+        lassign $trial pin iterm
+        $iterm disconnect
+        if {![dict exists $buffers $pin]} {
+            dict set buffers $pin [bypass_tap $pin $::bypass_tap_buffer]
+            incr buffered
+        }
+        $iterm connect [dict get $buffers $pin]
+    }
+    puts "bypass: [llength $::bypass_records] macro pins: $on_pin bypass inputs within reach and $far_on_pin from\
+        afar read the pin's net, $buffered pins have a buffer and $inverted an inverter for their inputs, $upstream\
+        inputs read a net further up the pin's chain; [llength [lsort -unique $held_nets]] nets held"
 
     # Repeaters left driving nothing, from the nets that the inputs left, up their chains.
     set removed 0
@@ -282,4 +319,7 @@ proc bypass_attach {reach} {
         }
     }
     puts "bypass: $removed buffers and inverters left driving nothing removed"
+    foreach net [lsort -unique $held_nets] {
+        $net setDoNotTouch 1
+    }
 }

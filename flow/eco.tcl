@@ -19,7 +19,10 @@ repair_capture_hold eco
 # TEST CONTROL TREES
 # scan_en and scan_mode are held by case analysis in both modes, so the repairs above see no slew on their trees,
 # which were built on placement estimates. Their case analysis is lifted while they are repaired on the extracted
-# wires, with buffers only, since their cells are kept, and the constraints are then read again.
+# wires, with buffers only, since their cells are kept, and the constraints are then read again. The repair reads
+# the wires that this stage then routes again, and in one build a scan_en net that met the 15% margin here came out
+# of the new routes at 0.655 ns, over the constant net check's 0.6375 ns, so these trees get a 25% margin.
+set tree_slew_margin 25
 foreach {mode sdc} $mode_sdc {
     foreach role {slow fast} {
         set_mode ${mode}_$role
@@ -27,7 +30,7 @@ foreach {mode sdc} $mode_sdc {
     }
 }
 set_mode func_slow
-repair_design -case_ports -slew_margin $slew_margin
+repair_design -case_ports -slew_margin $tree_slew_margin
 read_modes {slow fast}
 
 set_placement_padding -masters $padded_cells -left 1 -right 1

@@ -12,9 +12,10 @@ source flow/bypass.tcl
 bypass_record
 
 # GLOBAL PLACEMENT
-# Placement and its setup repair give the slack beyond their target for area; the later stages' repairs take none.
+# Placement's setup repair gives the slack beyond its target for area; the later stages' repairs take none. Global
+# placement keeps none of its own buffering, which repair_design and that setup repair then do on the spread cells.
 set_opt_config -spend_slack 1
-global_placement -density $place_density -random_seed $place_seed -timing_driven
+global_placement -density $place_density -random_seed $place_seed -timing_driven -keep_resize_below_overflow 0
 
 # SCAN CHAINS
 source flow/stitch.tcl
@@ -98,7 +99,7 @@ foreach tie [lmap item $ties { lindex $item 0 }] {
 puts "place: $tree_cells buffers and inverters behind tie cells replaced by $tie_count tie cells"
 
 # BYPASS INPUTS
-bypass_attach $bypass_reach
+bypass_attach $bypass_reach $bypass_slew
 
 # DETAILED PLACEMENT
 # conb_1 beside some cells breaks the npc.2 rule, so it keeps a site free on either side.
