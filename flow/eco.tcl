@@ -11,7 +11,12 @@ report_scenes $build/eco/before.txt "extracted parasitics, before the ECO"
 # Setup, hold and slew misses left on the extracted wires are repaired in one incremental round, and only the nets
 # that it touched are routed again.
 global_route -start_incremental
-repair_design -case_ports -slew_margin $slew_margin
+source flow/bypass.tcl
+source flow/held_nets.tcl
+set held_bound [expr {0.75 * (1.0 - $slew_margin / 100.0)}]   ;# set_max_transition of the constraints, less the margin
+bypass_mend_held $held_bound
+# Sign-off read one SRAM dout pin 4.6% over its capacitance limit where this repair had met it, hence a 10% margin.
+repair_design -case_ports -slew_margin $slew_margin -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 repair_capture_hold eco
@@ -44,6 +49,22 @@ check_placement
 global_connect
 check_supplies
 
+detailed_route -output_drc $build/eco/drc.rpt -verbose 1
+
+# SECOND ROUND
+# The buffers of the round above are judged before they are legalized and routed, and one of them came out of this
+# stage driving a net at 0.90 ns against the 0.75 ns limit, with 0.81 ns at the macro pin behind it. The new routes are
+# extracted and a second round, with the same margins, mends slew and capacitance misses and routes its nets again.
+extract_parasitics -for_timing
+global_route -start_incremental
+bypass_mend_held $held_bound
+repair_design -case_ports -slew_margin $slew_margin -cap_margin 10
+detailed_placement
+global_route -end_incremental
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement
+global_connect
+check_supplies
 detailed_route -output_drc $build/eco/drc.rpt -verbose 1
 save_stage eco
 
