@@ -8,8 +8,8 @@ extract_parasitics -for_timing
 report_scenes $build/eco/before.txt "extracted parasitics, before the ECO"
 
 # REPAIR
-# Setup, hold and slew misses left on the extracted wires are repaired in one incremental round, and only the nets
-# that it touched are routed again.
+# Setup, hold and slew misses left on the extracted wires are repaired in an incremental round, and only the nets
+# that it touched are routed again. A second round below takes what the new routes leave.
 global_route -start_incremental
 source flow/bypass.tcl
 source flow/held_nets.tcl

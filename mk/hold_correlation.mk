@@ -21,7 +21,7 @@ cat $(3)/hold_correlation.rst
 endef
 
 hold-correlation:
-	$(call hold_correlation,$(BUILD)/finish/$(TOP).odb,$(SIGNOFF_OUT),$(HOLD_REPORTS),release 1.6)
+	$(call hold_correlation,$(BUILD)/finish/$(TOP).odb,$(SIGNOFF_OUT),$(HOLD_REPORTS),release 1.7)
 
 # A missing sign-off report, a missing SPEF and a SPEF of another design must each stop the report.
 HOLD_TEST = $(HOLD_REPORTS)/hold_correlation_test
