@@ -239,14 +239,15 @@ SRAM test bypass
 
 The rows below were read on release 1.5, which added the SRAM test bypass as an ECO on release 1.4's routed layout,
 against the requirements, the release 1.4 plan, the ECO's scripts and the first sign-off of the ECO's layout (run 43).
-In release 1.6 the bypass is part of the wrappers' RTL and is synthesized, placed and routed with the design
+From release 1.6 on the bypass is part of the wrappers' RTL and is synthesized, placed and routed with the design
 (:doc:`plan`, Test).
 
 B1, B2 and B5 came from the ECO stage's tracing and naming of nets in the routed database, and B3 from new cells that
 loaded nets sized without them. These four no longer apply, since synthesis connects the bypass and the flow's repair
-sizes every net with all of its loads. The fixes of B4 and B10 were a placement rule and held nets of the ECO stage,
-which the flow does not have, so those rows give the fix of each release. B6 to B9 still apply. Where a row that still
-applies was covered by a ``bypass-*`` target of release 1.5, it now names the check of release 1.6.
+sizes every net with all of its loads. The fixes of B4 and B10 were a placement rule and held nets of the ECO stage;
+the flow's placement holds such nets from release 1.7 on, so those rows give the fix of each release. B6 to B9 still
+apply. Where a row that still applies was covered by a ``bypass-*`` target of release 1.5, it now names the flow's
+own check.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +288,7 @@ applies was covered by a ``bypass-*`` target of release 1.5, it now names the ch
        could take 1.2 ns of the 2.160 ns at ss_100C_1v60.
      - moderate
      - Release 1.5: the cells start outside the macro's 20 um halo beside their pin, so legalizing moves them 3 um at
-       the median. Release 1.6: the flow places and repairs the path like any other.
+       the median. Releases 1.6 and 1.7: the flow places and repairs the path like any other (1.090 ns in run 53).
      - sign-off setup at ss_100C_1v60 on the read-data endpoints (run 44 on release 1.5)
    * - B5
      - 842 nets had no parasitics in run 43, because the new cells under the ring wrappers were created with bare
@@ -327,13 +328,11 @@ applies was covered by a ``bypass-*`` target of release 1.5, it now names the ch
      - The ECO's repair put buffers between a data or address net and its macro pin alone, so those buffers reach no
        flop in capture (25 on run 46's layout).
      - minor
-     - Release 1.5: each data and address bit is read on the net at its macro pin, which every repair holds; where the
-       loads lie over 150 um away or the pin would be slow, a buffer beside the pin reads it for them. Release 1.6
-       holds no net, so nothing prevents such a buffer: run 50 leaves 465, an open item. Holding the nets from
-       placement on left 15, but slewed the ring write data nets, each across five macros, at up to 4.62 ns. The
-       select gates are constant under scan_mode in capture and are counted in that class.
-     - ``make observability`` on the routed netlist in ``make checks`` (macro front 0 on run 47's layout, 465 on
-       run 50's, failed)
+     - Placement joins each data, address and write enable bypass input to the net at its macro pin after its last
+       repair, through a buffer or inverter beside the pin where needed, and holds those nets; the ECO stage sizes up
+       the driver of a held net that slews over the repair bound (:doc:`plan`, SRAM test bypass). The select gates
+       are constant under scan_mode in capture and are counted in that class.
+     - ``make observability`` on the routed netlist in ``make checks`` (macro front 0 on run 53's layout)
 
 Core reset
 ----------

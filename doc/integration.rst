@@ -2,11 +2,11 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``trk`` in the SoC. The block is one flat hard macro with its own grid on
-met1, met4 and met5, and its signals stay on met1 to met4. Release 1.6 is a single layout whose SRAM wrappers contain
-the test bypass, built by the flow's own synthesis, placement and routing. Its sign-off, run 50, ended in
-SIGNOFF PASS with 29 checks in the functional, shift and capture modes, and the block draws 74.24 mW on the
-workload at ss_100C_1v60. The layout still misses its cell count target, and 465 cells in front of the SRAM macro
-pins reach no flop in capture (see the open items below). The generated tables name the run that they were written from.
+met1, met4 and met5, and its signals stay on met1 to met4. Release 1.7 is a single layout whose SRAM wrappers contain
+the test bypass, built by the flow's own synthesis, placement and routing. Its sign-off, run 53, ended in
+SIGNOFF PASS with 29 checks in the functional, shift and capture modes, and the block draws 74.35 mW on the
+workload at ss_100C_1v60. The layout still misses its cell count target (see the open items below). The generated
+tables name the run that they were written from.
 
 .. include:: integration_tables.rst
    :end-before: .. begin pins
@@ -65,7 +65,7 @@ Clocks
 
 - core_clk is shared with the navigation processor, whose tree is 3.5 ns. The block's tree is built so that the
   result-stream registers see core_clk 3.0 to 3.5 ns after the pin, which the own clock check holds
-  (3.188 to 3.211 ns in run 50).
+  (3.253 to 3.281 ns in run 53).
 - The four functional clocks are asynchronous to each other and to the block's crossings, which are bounded by
   set_max_delay in the constraints. Do not add clock groups at the SoC level that remove those bounds.
 - In shift mode scan_clk replaces all four functional clocks at their roots, so it reaches every flop and latch of the
@@ -287,7 +287,7 @@ The SRAM read ports hold their last word in test, so each wrapper bypasses its m
 then its write data with its selects and address added in (:doc:`plan`, SRAM test bypass), so every flop takes a known
 value in capture and no pattern needs a mask. The pattern generator must model the bypass as that combinational
 function of the wrapper's inputs. Release 1.4 has no bypass, and a pattern on it must mask the 352 flops that load
-SRAM read data (:doc:`plan`, SRAM observability). The chains of release 1.6 are stitched on its own placement, so
+SRAM read data (:doc:`plan`, SRAM observability). The chains of release 1.7 are stitched on its own placement, so
 patterns must be built from its own ``trk.scandef``.
 
 The hand-off gives the chains in ``trk.scandef``, a DEF 5.8 file that holds only a SCANCHAINS section. It is written
@@ -371,11 +371,8 @@ Every figure that passes through a macro, in these notes and in the hand-off tim
 Open items
 ----------
 
-- The layout holds 61,232 standard cells against release 1.1's target of 52,000 and the requirements' about 38,000
-  (run 50). The die is fixed at the frozen outline.
-- 465 cells in front of the SRAM macro pins reach no flop in capture (run 50): buffers and inverters between the point
-  where a wrapper's bypass reads a write data or address bit and the macro pin. They are tested only through the
-  macros.
+- The layout holds 59,546 standard cells against release 1.1's target of 52,000 and the requirements' about 38,000
+  (run 53). The die is fixed at the frozen outline.
 - No register is clock gated, so every flop takes every edge of its clock (:doc:`plan`, Power).
 - No test patterns are delivered, and the capture simulation runs at zero delay. The SRAM test bypass observes the
   logic in front of the macros, not the macros' arrays.

@@ -401,7 +401,11 @@ no longer repairs paths that meet their margin and scan_en's tree holds 375 buff
 Release 1.4's layout holds 58,962 (run 39): the core tree lost 155 cells once its stray registers were moved (run 37),
 and the capture pass adds 2 hold buffers, counted as a class of their own. Release 1.5 added the SRAM test bypass to
 that layout as an ECO of 920 cells, 59,898 in all (run 48). Release 1.6, with the bypass in its RTL and the core reset
-fixes, synthesizes to 46,870 cells, and its layout holds 61,232 (run 50).
+fixes, synthesizes to 46,870 cells, and its layout held 61,232 (run 50). Release 1.7 lays out the same netlist with
+global placement keeping none of its own buffering and with placement's setup repair spending the slack beyond its
+target on area, and holds 59,546 (run 53). ``make cell-count-bound`` holds the layout to release 1.5's 59,898
+plus the 32 cells that the core reset fixes add in synthesis (the top level, which holds the host port, synthesizes to
+40 cells more with them and the context engine to 8 fewer).
 
 .. list-table:: Cells by unit and by layout step (runs 21 and 25)
    :header-rows: 1
@@ -925,16 +929,30 @@ those two nets, and folds chip select and write enable into the XORs with some a
 
 The mux sits on the half-cycle read path from the macro's dout pins to the read-data flops, which had 2.160 ns of setup
 slack at ss_100C_1v60 without it (run 39). An a22o_1 costs about 0.4 ns there, so about 1.7 ns should remain with the
-cell beside its pin. Release 1.5's ECO kept 1.581 ns (run 48), and release 1.6 keeps
-1.207 ns (run 50). The other inputs of each cell (the
-write data, the address and the selects) come from core_clk flops a full cycle earlier and are timed only in shift and
-capture, where scan_clk runs at 40 ns. scan_mode is held by case analysis in every mode, so its loads are judged for
-slew and capacitance alone. The bypass adds load to the write data and address nets, which feed the macro's pins with
-0.75 ns of slew allowed.
+cell beside its pin. Release 1.5's ECO kept 1.581 ns (run 48), release 1.6 1.207 ns (run 50), and release 1.7
+keeps 1.090 ns (run 53), with the mux where global placement puts it, near the logic that reads it. The other inputs
+of each cell (the write data, the address and the selects) come from core_clk flops a full cycle earlier and are
+timed only in shift and capture, where scan_clk runs at 40 ns. scan_mode is held by case analysis in every mode, so
+its loads are judged for slew and capacitance alone. The bypass adds load to the write data and address nets, which
+feed the macro's pins with 0.75 ns of slew allowed.
 
-The bypass is part of the wrappers' RTL, so synthesis, placement and repair build it with the rest of the design. The
-flow holds no macro pin net and places no buffer of its own for the bypass, and the bypass's nets are repaired like any
-other. The repair is therefore free to put a buffer between a data or address net and its macro pin alone, which no
-flop would observe in capture, and the observability check fails the layout if it does. In run 50 it failed with
-465 such cells, most of them on the write data that several ring macros share. The ECO that built release
-1.5's bypass on release 1.4's routed database is kept under ``eco/`` and is not part of the build.
+The bypass is part of the wrappers' RTL, so synthesis builds it with the rest of the design and gives each bypass
+input the net of its macro pin. Global placement puts the bypass cells near the logic that reads the wrappers' data,
+some 500 um from the pins, so repair would buffer the shared write data and address fanout and leave branches that
+reach a macro pin alone, which no flop observes in capture (465 such cells in run 50). Placement
+(``flow/bypass.tcl``) therefore records every bypass input of a data, address or web0 pin before global placement,
+holds those cells through its repairs, and after the last repair joins the inputs to the net at the pin:
+
+- an input within 200 um of its pin reads the pin's net;
+- where a pin has none that near, its nearest input reads the pin's net if that net then slews at most 0.45 ns on
+  placement estimates (sign-off has read such pins up to 1.36 times the estimate), and otherwise a buf_4 beside the
+  pin reads the net for it;
+- the write enable, which the bypass reads ahead of web0's inverter, reads web0's net through an inv_1 beside the pin;
+- the other inputs of a pin, such as port 1's of a context RAM at the far edge, read the nearest net further up the
+  pin's buffer chain with the same polarity.
+
+The nets at the macro pins are then held, so no later repair gives a pin a branch of its own. Setup repair may still
+size a held net's driver down, so the ECO stage sizes up the driver of any held net that slews over the repair bound
+on the extracted wires (``flow/held_nets.tcl``). ``make observability`` fails the layout if any cell in front of a
+macro pin still reaches no flop. The ECO that built
+release 1.5's bypass on release 1.4's routed database is kept under ``eco/`` and is not part of the build.

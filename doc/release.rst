@@ -1,6 +1,137 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 of ``trk`` is a new layout of release 1.6's RTL, built by ``make signoff SIGNOFF_ARGS=--record
+THREADS=7`` from a clean clone of 0aac2bf (run 53). It brings back the two figures in which release 1.6's layout fell
+below release 1.5's: no cell in front of the macro pins that reaches no flop in capture, and at most release 1.5's
+59,898 standard cells plus the 32 that the core reset fixes add in synthesis. Run 53 ended in SIGNOFF PASS with 29
+checks and the lock compared, and every own check passed but the cell count against release 1.1's 52,000. The release
+run on run 53's build, run 54, from a clone inside the project's folder, ended in SIGNOFF PASS with 30 checks, the
+lock and the record compared and the release flag set.
+
+What changed from 1.6, and why:
+
+- Placement records the SRAM test bypass's inputs of every data, address and web0 pin before global placement,
+  holds their cells through its repairs, and after its last repair joins each pin's inputs to the net at the pin,
+  through a buf_4 beside the pin where that net would slew over 0.45 ns, and through an inv_1 for the write enable.
+  The nets at the macro pins are then held. Release 1.6's repair had left 465 buffers and inverters on branches that
+  reach a macro pin alone (:doc:`plan`, SRAM test bypass).
+- Global placement keeps none of its own buffering, and placement's setup repair spends slack beyond its target on
+  area, so the layout holds 59,546 standard cells (61,232 in release 1.6). ``make cell-count-bound`` holds it to
+  59,930.
+- The ECO stage sizes up the driver of any held macro pin net over the repair bound, keeps 10% of each capacitance
+  limit in hand, repairs the test control trees to a 25% slew margin, and runs a second round on its new routes. Run
+  52, the sign-off of the layout before these changes, failed on a buffer that the stage had inserted and routed to
+  0.90 ns, and on a dout pin 4.6% over its capacitance limit.
+- The interface's note on a partly written-back context covers a lane reset as well as a core reset.
+
+Before and after (``runs/53_release_1_7_signoff.rst`` has the full table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (run 50)
+     - Release 1.7 (run 53)
+   * - Cells in front of the macro pins that reach no flop in capture
+     - 465
+     - none
+   * - Standard cells in the layout, taps and fill aside
+     - 61,232
+     - 59,546
+   * - Read path out of the macros, setup at ss_100C_1v60 (ns)
+     - 1.207
+     - 1.090
+   * - Setup, hold (ns)
+     - +0.761, +0.107
+     - +0.521, +0.138
+   * - Power on the workload, ss (mW)
+     - 74.24
+     - 74.35
+   * - core_clk, func, ss (ns)
+     - 2.947 to 3.406, skew 0.458
+     - 2.943 to 3.317, skew 0.374
+   * - Result-stream registers (ns)
+     - 3.188 to 3.211
+     - 3.253 to 3.281
+   * - scan_clk over four trees, shift and capture, ss (ns)
+     - 2.456 to 2.867, skew 0.411
+     - 2.633 to 2.861, skew 0.228
+
+Deliverables
+~~~~~~~~~~~~
+
+``make handoff HANDOFF_RUN="run 53"``, packed from run 53's build in its clean clone, checked the files: the LEF matched
+the GDS on all 147 pins (343 shapes), the timing models matched flat timing within 20 ps or 5%, each of the nine
+hand-off SDCs (three modes, three corners) gave the same worst setup and hold slack, overall and by port, as the
+committed constraints, to 0.0 ps, and ``trk.scandef`` matched the hand-off netlist on all eight chains.
+``make hold-correlation`` ran on the same build: at ff_n40C_1v95 sign-off read the worst hold endpoints at most
+11.6 ps (func) and 16.5 ps (shift and capture) below the flow's extraction, and at most 26 ps below the repair's view,
+within the flow's 0.1 ns hold margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256 (first 16 digits)
+   * - ``trk.gds``
+     - 151,422,132
+     - c9e8ea5b6f69ca22
+   * - ``trk.lef``
+     - 81,122
+     - 219fe3f73ee05028
+   * - ``trk.v``
+     - 13,694,483
+     - 306855aa5106dd43
+   * - ``trk.def``
+     - 124,954,949
+     - 57405f6de2f05a38
+   * - ``trk.odb``
+     - 255,058,731
+     - 88d8454d0cbd71bc
+   * - ``trk.scandef``
+     - 535,120
+     - bc2be8efe6a01f55
+   * - ``trk__ss_100C_1v60.lib``
+     - 328,683
+     - 911e1e117a9767c9
+   * - ``trk__tt_025C_1v80.lib``
+     - 364,862
+     - 3d59847d84018f40
+   * - ``trk__ff_n40C_1v95.lib``
+     - 378,161
+     - 084a01ec71845da7
+   * - ``trk.ss_100C_1v60.spef``
+     - 111,657,929
+     - 2610f73c394d2073
+   * - ``trk.tt_025C_1v80.spef``
+     - 110,111,543
+     - dd4f10945bd41833
+   * - ``trk.ff_n40C_1v95.spef``
+     - 108,906,287
+     - 307af159779971e1
+   * - ``trk.func.ss_100C_1v60.sdc``, ``trk.func.tt_025C_1v80.sdc``, ``trk.func.ff_n40C_1v95.sdc``
+     - 7,173, 7,152 and 7,182
+     - c979675955c4a35d, 553a76aa87222e22, 4bc2e21992b52640
+   * - ``trk.shift.ss_100C_1v60.sdc``, ``trk.shift.tt_025C_1v80.sdc``, ``trk.shift.ff_n40C_1v95.sdc``
+     - 2,314, 2,309 and 2,303
+     - e3cf3430d5e0edd1, c651713a6510f604, 20d85762bd316fc4
+   * - ``trk.capture.ss_100C_1v60.sdc``, ``trk.capture.tt_025C_1v80.sdc``, ``trk.capture.ff_n40C_1v95.sdc``
+     - 2,615, 2,610 and 2,604
+     - 4d59821af7bb6427, 1829094de19dbd83, 5143b19cc4702460
+
+Open items
+~~~~~~~~~~
+
+- The cell count, 59,546 against release 1.1's 52,000 and the requirements' about 38,000.
+- The LEF, netlist and scan definition differ from release 1.6's, since the layout is new; the chains keep their
+  lengths (8 of 1,075 to 1,076).
+- The rtl check of sign-off rests 36 of 26,420 compare points on random cycles rather than a proof.
+
 Release 1.6
 -----------
 

@@ -307,3 +307,8 @@ Known gaps
   found its cells by the ECO's names). The wrapper bench's broken copies in ``make unit-test`` cover the bypass logic.
 - Two mutants change nothing at the pins and are left: the divider's quotient and the CORDIC's running flag without
   reset. Every reader of either waits for a start that rewrites it.
+- Placement judges a held macro pin net's slew on placement estimates (0.45 ns) and the ECO stage on its own
+  extraction (0.6375 ns); nothing between those stages looks at held nets, whose drivers the clock tree and route
+  stages' setup repairs may size down. Sign-off's electrical check is the only judge on the final wires.
+- ``make cell-count-bound`` shares its limit code with ``make cell-count``, whose test (``cell-count-test``) shows a
+  low limit failing; the bound has no failing case of its own.

@@ -51,3 +51,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 49_release_1_5_run,2026-12-22,3a4de4f,sign-off --release (bypass),0.679,0.000,0.088,23,0,658707,46964,"signoff run trk_bypass.toml --release on run 48's build from a clone in the project folder, empty HOME, 56 min: SIGNOFF PASS, 31 checks, lock compared, record 17 of 17, release flag set; figures equal to run 48's"
 50_release_1_6_signoff,2026-12-22,4bc7dfa,sign-off,0.761,0.000,0.107,2,0,669995,46870,"make signoff --record from a clean clone inside the project folder, empty HOME, six threads, 68 min: new layout of the RTL with the core reset fixes and the SRAM test bypass in the wrappers; SIGNOFF PASS, 29 checks, lock compared; 61,232 cells in the layout; own checks pass but the cell count and observability (465 cells in front of the macro pins unobserved in capture; release 1.5 none); capture with no flop unknown; read path out of the macros 1.207 ns; the route stage's global route ended 1 to 2 tracks over on 1 to 2 gcell edges, detailed routing 0 violations"
 51_release_1_6_run,2026-12-22,75ca886,sign-off --release,0.761,0.000,0.107,2,0,669995,46870,"signoff run trk.toml --release on run 50's build from a clone in the project folder, empty HOME, 62 min: SIGNOFF PASS, 30 checks, lock compared, record 17 of 17, release flag set; the rtl check rests 39 of 26,420 compare points on random cycles, as in run 50"
+52_release_1_7_first_signoff,2026-12-23,6393c57,sign-off (stopped),,,,2,0,,46870,"make signoff --record from a clean clone inside the project folder, empty HOME, seven threads: layout of release 1.6's RTL with the bypass inputs joined at the macro pins and no buffering kept from global placement; electrical FAIL (a buffer inserted and routed by the ECO stage at 0.90 ns, 0.886 ns at u_ring_l5.bank[2] din0[3]; u_engine/u_bank1 dout0[16] 28.82 fF against 27.56); slack and power passed, stopped after ir, no record and no own checks"
+53_release_1_7_signoff,2026-12-23,0aac2bf,sign-off,0.521,0.000,0.138,2,0,675671,46870,"make signoff --record from a clean clone inside the project folder, empty HOME, seven threads, about 60 min: the ECO stage sizes up held macro pin nets' drivers, keeps a 10% capacitance margin and runs a second round; SIGNOFF PASS, 29 checks, lock compared; 59,546 cells in the layout (bound 59,930 met, 52,000 missed); observability none in front of the macro pins; every other own check passes; read path out of the macros 1.090 ns; the route stage's global route ended 2 tracks over on 2 gcell edges, detailed routing 0 violations"
+54_release_1_7_run,2026-12-23,e7be6e3,sign-off --release,0.521,0.000,0.138,2,0,675671,46870,"signoff run trk.toml --release on run 53's build from a clone in the project folder, empty HOME, 54 min: SIGNOFF PASS, 30 checks, lock compared, record 17 of 17, release flag set; the rtl check rests 36 of 26,420 compare points on random cycles, as in run 53"
