@@ -1,6 +1,7 @@
 kind = "block"
 kit = "sky130hd"
-cells = 76000
+# The requirements' planned size, about 38,000 cells.
+cells = 38000
 
 [[corner]]
 name = "ss_100C_1v60"
