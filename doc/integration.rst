@@ -3,10 +3,10 @@ Integration notes
 
 These notes are for the chip team that places ``trk`` in the SoC. The block is one flat hard macro with its own grid on
 met1, met4 and met5, and its signals stay on met1 to met4. Release 1.7 is a single layout whose SRAM wrappers contain
-the test bypass, built by the flow's own synthesis, placement and routing. Its sign-off, run 53, ended in
-SIGNOFF PASS with 29 checks in the functional, shift and capture modes, and the block draws 74.35 mW on the
-workload at ss_100C_1v60. The layout still misses its cell count target (see the open items below). The generated
-tables name the run that they were written from.
+the test bypass, built by the flow's own synthesis, placement and routing. Its sign-off, run 55, which built run 53's
+layout again, ended in SIGNOFF PASS with 29 checks in the functional, shift and capture modes, and the block draws 74.35
+mW on the workload at ss_100C_1v60. The layout still misses its cell count target (see the open items below). The
+generated tables name the run that they were written from.
 
 .. include:: integration_tables.rst
    :end-before: .. begin pins

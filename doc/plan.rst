@@ -405,7 +405,8 @@ fixes, synthesizes to 46,870 cells, and its layout held 61,232 (run 50). Release
 global placement keeping none of its own buffering and with placement's setup repair spending the slack beyond its
 target on area, and holds 59,546 (run 53). ``make cell-count-bound`` holds the layout to release 1.5's 59,898
 plus the 32 cells that the core reset fixes add in synthesis (the top level, which holds the host port, synthesizes to
-40 cells more with them and the context engine to 8 fewer).
+40 cells more with them and the context engine to 8 fewer). The sign-off configuration plans the requirements'
+38,000 cells, and its size check holds the synthesized netlist to 1.5 times that, 57,000 cells.
 
 .. list-table:: Cells by unit and by layout step (runs 21 and 25)
    :header-rows: 1

@@ -7,10 +7,13 @@ Release 1.7
 Release 1.7 of ``trk`` is a new layout of release 1.6's RTL, built by ``make signoff SIGNOFF_ARGS=--record
 THREADS=7`` from a clean clone of 0aac2bf (run 53). It brings back the two figures in which release 1.6's layout fell
 below release 1.5's: no cell in front of the macro pins that reaches no flop in capture, and at most release 1.5's
-59,898 standard cells plus the 32 that the core reset fixes add in synthesis. Run 53 ended in SIGNOFF PASS with 29
-checks and the lock compared, and every own check passed but the cell count against release 1.1's 52,000. The release
-run on run 53's build, run 54, from a clone inside the project's folder, ended in SIGNOFF PASS with 30 checks, the
-lock and the record compared and the release flag set.
+59,898 standard cells plus the 32 that the core reset fixes add in synthesis. It is signed off by the same make from a
+clean clone of 4ee75ae (run 55), whose limits plan the requirements' 38,000 cells, so sign-off's size check holds the
+synthesized netlist to 57,000 cells; it counted 46,461, buffers and ties aside. Run 55 built run 53's layout again,
+byte for byte but the GDS's dates, and ended in SIGNOFF PASS with 29 checks and the lock compared, and every own check
+passed but the cell count against release 1.1's 52,000. The release run on run 55's build, run 56, from a clone inside
+the project's folder, ended in SIGNOFF PASS with 30 checks, the lock and the record compared and the release flag
+set.
 
 What changed from 1.6, and why:
 
@@ -64,13 +67,14 @@ Before and after (``runs/53_release_1_7_signoff.rst`` has the full table):
 Deliverables
 ~~~~~~~~~~~~
 
-``make handoff HANDOFF_RUN="run 53"``, packed from run 53's build in its clean clone, checked the files: the LEF matched
+``make handoff HANDOFF_RUN="run 55"``, packed from run 55's build in its clean clone, checked the files: the LEF matched
 the GDS on all 147 pins (343 shapes), the timing models matched flat timing within 20 ps or 5%, each of the nine
 hand-off SDCs (three modes, three corners) gave the same worst setup and hold slack, overall and by port, as the
-committed constraints, to 0.0 ps, and ``trk.scandef`` matched the hand-off netlist on all eight chains.
-``make hold-correlation`` ran on the same build: at ff_n40C_1v95 sign-off read the worst hold endpoints at most
-11.6 ps (func) and 16.5 ps (shift and capture) below the flow's extraction, and at most 26 ps below the repair's view,
-within the flow's 0.1 ns hold margin.
+committed constraints, to 0.0 ps, and ``trk.scandef`` matched the hand-off netlist on all eight chains. Against run 53's
+hand-off, the GDS differs only in its dates, each SDC only in the run named in its first line and each SPEF only in its
+date line; the other files are the same byte for byte. ``make hold-correlation`` ran on run 53's build: at ff_n40C_1v95
+sign-off read the worst hold endpoints at most 11.6 ps (func) and 16.5 ps (shift and capture) below the flow's
+extraction, and at most 26 ps below the repair's view, within the flow's 0.1 ns hold margin.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +84,7 @@ within the flow's 0.1 ns hold margin.
      - SHA-256 (first 16 digits)
    * - ``trk.gds``
      - 151,422,132
-     - c9e8ea5b6f69ca22
+     - 21dd68354ba28df5
    * - ``trk.lef``
      - 81,122
      - 219fe3f73ee05028
@@ -107,22 +111,22 @@ within the flow's 0.1 ns hold margin.
      - 084a01ec71845da7
    * - ``trk.ss_100C_1v60.spef``
      - 111,657,929
-     - 2610f73c394d2073
+     - 31c278b0929e452d
    * - ``trk.tt_025C_1v80.spef``
      - 110,111,543
-     - dd4f10945bd41833
+     - 97c4902d30f7235a
    * - ``trk.ff_n40C_1v95.spef``
      - 108,906,287
-     - 307af159779971e1
+     - a8ca505946158e7c
    * - ``trk.func.ss_100C_1v60.sdc``, ``trk.func.tt_025C_1v80.sdc``, ``trk.func.ff_n40C_1v95.sdc``
      - 7,173, 7,152 and 7,182
-     - c979675955c4a35d, 553a76aa87222e22, 4bc2e21992b52640
+     - c729bb164b25ec00, 464d7629f7cd5eeb, 64fdd9beb4bdc440
    * - ``trk.shift.ss_100C_1v60.sdc``, ``trk.shift.tt_025C_1v80.sdc``, ``trk.shift.ff_n40C_1v95.sdc``
      - 2,314, 2,309 and 2,303
-     - e3cf3430d5e0edd1, c651713a6510f604, 20d85762bd316fc4
+     - 826880b56ce86983, 3bca0013b2a6f788, 36d30264e41f96b8
    * - ``trk.capture.ss_100C_1v60.sdc``, ``trk.capture.tt_025C_1v80.sdc``, ``trk.capture.ff_n40C_1v95.sdc``
      - 2,615, 2,610 and 2,604
-     - 4d59821af7bb6427, 1829094de19dbd83, 5143b19cc4702460
+     - 3c5bd97b91e49727, b1c57e731f199a81, 9b5d4ea5a609aab9
 
 Open items
 ~~~~~~~~~~

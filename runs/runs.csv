@@ -54,3 +54,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,not
 52_release_1_7_first_signoff,2026-12-23,6393c57,sign-off (stopped),,,,2,0,,46870,"make signoff --record from a clean clone inside the project folder, empty HOME, seven threads: layout of release 1.6's RTL with the bypass inputs joined at the macro pins and no buffering kept from global placement; electrical FAIL (a buffer inserted and routed by the ECO stage at 0.90 ns, 0.886 ns at u_ring_l5.bank[2] din0[3]; u_engine/u_bank1 dout0[16] 28.82 fF against 27.56); slack and power passed, stopped after ir, no record and no own checks"
 53_release_1_7_signoff,2026-12-23,0aac2bf,sign-off,0.521,0.000,0.138,2,0,675671,46870,"make signoff --record from a clean clone inside the project folder, empty HOME, seven threads, about 60 min: the ECO stage sizes up held macro pin nets' drivers, keeps a 10% capacitance margin and runs a second round; SIGNOFF PASS, 29 checks, lock compared; 59,546 cells in the layout (bound 59,930 met, 52,000 missed); observability none in front of the macro pins; every other own check passes; read path out of the macros 1.090 ns; the route stage's global route ended 2 tracks over on 2 gcell edges, detailed routing 0 violations"
 54_release_1_7_run,2026-12-23,e7be6e3,sign-off --release,0.521,0.000,0.138,2,0,675671,46870,"signoff run trk.toml --release on run 53's build from a clone in the project folder, empty HOME, 54 min: SIGNOFF PASS, 30 checks, lock compared, record 17 of 17, release flag set; the rtl check rests 36 of 26,420 compare points on random cycles, as in run 53"
+55_release_1_7_size_signoff,2026-12-23,4ee75ae,sign-off,0.521,0.000,0.138,2,0,675671,46870,"make signoff --record from a clean clone inside the project folder, empty HOME, seven threads, 78 min: the locked limits plan 38,000 cells, so the size check's bound is 57,000 (46,461 cells, buffers and ties aside); the layout is run 53's byte for byte but the GDS's dates; SIGNOFF PASS, 29 checks, lock compared, runs/signoff.csv written byte for byte as run 53's; every own check passes but the cell count against 52,000"
+56_release_1_7_size_run,2026-12-23,4ee75ae,sign-off --release,0.521,0.000,0.138,2,0,675671,46870,"signoff run trk.toml --release on run 55's build from a clone in the project folder, empty HOME, 62 min: SIGNOFF PASS, 30 checks, lock compared, size check 46,461 cells within 57,000 (38,000 planned), record 17 of 17, release flag set; the rtl check rests 36 of 26,420 compare points on random cycles, as in run 55"
